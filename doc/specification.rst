@@ -145,9 +145,12 @@ there. The top counts the announced beats of each partition and pulls them in
 the drain order. When ``dr_pull`` is 1 in cycle t, the partition drives
 ``dr_valid`` = 1 in cycles t+2 and t+3, with rows 0 to 3 (row r in bits 32r+31
 to 32r) and then rows 4 to 7 of the column. ``dr_data`` is 0 in every other
-cycle, so the top joins the four links of a partition row with OR gates into
-one 128-bit side bus. The north row (partitions 0 to 3) and the south row
-(partitions 4 to 7) each have one side bus. The top pulls at most one beat every
+cycle, so the top joins links with OR gates. Its first register stage joins
+each pair of neighbouring partitions (0 and 1, 2 and 3, 4 and 5, 6 and 7), and
+the second joins the two pairs of a row into one 128-bit side bus. The north
+row (partitions 0 to 3) and the south row (partitions 4 to 7) each have one
+side bus. A pair's register lies between its two partitions, so one 128-bit
+bus, not two, runs along the spine from each pair. The top pulls at most one beat every
 two cycles on each side bus, and only when its drain assembler has room for the
 beat.
 

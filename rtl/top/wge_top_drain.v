@@ -19,8 +19,8 @@ module wge_top_drain (
 );
 
   reg [7:0]    announce_q;
-  reg [7:0]    link_valid;
-  reg [1023:0] link_data;
+  reg [3:0]    pair_valid;
+  reg [511:0]  pair_data;
   reg [1:0]    side_valid;
   reg [255:0]  side_data;
 
@@ -43,43 +43,41 @@ module wge_top_drain (
   integer p;
   integer s;
 
-  // Register each link on arrival
+  // Register each pair of neighbouring links on arrival
+  // A link's data is 0 unless its valid is 1, and only one partition of a row
+  // drives at a time, so an OR joins them. Pair q joins partitions 2q and 2q+1,
+  // which lie side by side in one row. Its register sits between their pins,
+  // so one 128-bit bus, not two, runs along the spine from each pair.
   always @(posedge clk) begin
-    link_data <= dr_data;
+    for (p = 0; p < 4; p = p + 1) begin
+      pair_data[128*p +: 128] <= dr_data[256*p +: 128] | dr_data[256*p+128 +: 128];
+    end
   end
 
   always @(posedge clk) begin
     if (rst) begin
       announce_q <= 8'd0;
-      link_valid <= 8'd0;
+      pair_valid <= 4'd0;
     end else begin
       announce_q <= dr_rdy;
-      link_valid <= dr_valid;
+      for (p = 0; p < 4; p = p + 1) begin
+        pair_valid[p] <= dr_valid[2*p] | dr_valid[2*p+1];
+      end
     end
   end
 
-  // Join the four links of each row, then register the side bus
-  reg [255:0] joined_data;
-  reg [1:0]   joined_valid;
-
-  always @(*) begin
-    joined_data = 256'd0;
-    joined_valid = 2'b00;
-    for (p = 0; p < 8; p = p + 1) begin
-      joined_data[128*(p/4) +: 128] = joined_data[128*(p/4) +: 128] | link_data[128*p +: 128];
-      joined_valid[p/4] = joined_valid[p/4] | link_valid[p];
-    end
-  end
-
+  // Join the two pairs of each row into the side bus and register it
+  // The north row is pairs 0 and 1 (partitions 0 to 3), the south row pairs 2 and 3.
   always @(posedge clk) begin
-    side_data <= joined_data;
+    side_data[127:0]   <= pair_data[127:0]   | pair_data[255:128];
+    side_data[255:128] <= pair_data[383:256] | pair_data[511:384];
   end
 
   always @(posedge clk) begin
     if (rst) begin
       side_valid <= 2'b00;
     end else begin
-      side_valid <= joined_valid;
+      side_valid <= {pair_valid[2] | pair_valid[3], pair_valid[0] | pair_valid[1]};
     end
   end
 
