@@ -73,15 +73,17 @@ case $level in
         ;;
     rata_wge)
         chains=18
-        top_report=$root/build/rata_wge/reports/3_1_scan_chains.txt
+        top_reports=$root/build/rata_wge/reports/3_1_scan_chain
 
         # Chains 2p and 2p+1 are partition p's chains 0 and 1, and chains 16 and 17 are the
-        # top's clk and pclk chains, listed 0 and 1 in the top's chain report.
+        # top's clk and pclk chains, each listed as chain 0 in its clock's report.
         for n in $(seq 0 15); do
             expects+=(--expect "$n=$part_report:$((n % 2))")
         done
-        expects+=(--expect "16=$top_report:0" --expect "17=$top_report:1")
-        [ -f "$top_report" ] || fail "no chain report $top_report"
+        expects+=(--expect "16=${top_reports}_clk.txt:0" --expect "17=${top_reports}_pclk.txt:0")
+        for clock in clk pclk; do
+            [ -f "${top_reports}_$clock.txt" ] || fail "no chain report ${top_reports}_$clock.txt"
+        done
 
         # The top's netlist leaves the partitions as black boxes, so add the partition's own
         if [ -z "$part_netlist" ]; then

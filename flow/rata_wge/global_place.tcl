@@ -19,11 +19,39 @@ unset_case_analysis [get_ports {test_mode scan_in[*]}]
 remove_buffers
 buffer_ports
 
+# Hold the broadcast registers at the mouth of the west channel
+# Their outputs run down to the spine and along it to every partition. Placed by wire
+# length alone, they sat in the strip straight above a partition, where the router has
+# no vertical track. The center channel is left to the drain's side buses.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set registers {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_broadcast\.bc_(data|dinv|head|hinv|valid)} [$inst getName]]} {
+        lappend registers $inst
+    }
+}
+lassign $broadcast_origin left bottom
+set columns 12
+set index 0
+foreach inst $registers {
+    set x [expr {round(($left + ($index % $columns) * 2.0) * $dbu)}]
+    set y [expr {round(($bottom + ($index / $columns) * 0.54) * $dbu)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    incr index
+}
+puts "Broadcast registers held: $index"
+
 # Place
 # The strip and channels hold far more rows than the top's cells need, so the
 # target density, not the free area, decides how tightly the logic packs.
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
+
+foreach inst $registers {
+    $inst setPlacementStatus PLACED
+}
 
 # Repair slew, capacitance and fanout
 repair_design

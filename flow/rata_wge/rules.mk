@@ -90,3 +90,83 @@ top-place: top-pdn
 # signoff's power.sources, from the bump map and the grid
 top-sources: top-pdn
 	FLOW_BUILD=$(TOP_BUILD) $(OPENROAD) $(TOP_FLOW)/bumps/power_sources.tcl
+
+# Clock tree, routing and the final database
+.PHONY: top-cts top-global-route top-route top-final
+
+TOP_CORNERS := $(TOP_SESSION) $(TOP_FLOW)/corners.tcl $(PART_FLOW)/corners.tcl \
+               $(PART_LIB) $(PART_BUILD)/views/wge_part_fast.lib
+
+top-cts: top-place
+	@$(STAGE) cts $(TOP_BUILD)/4_1_cts.stamp \
+	    $(foreach f,$(TOP_CORNERS) $(TOP_FLOW)/cts.tcl $(TOP_BUILD)/3_3_detail_place.odb,-i $(f)) \
+	    -o $(TOP_BUILD)/4_1_cts.odb -- $(OPENROAD) $(TOP_FLOW)/cts.tcl
+	@grep -E "^(worst slack|tns|Area)" $(TOP_BUILD)/logs/cts.log | tail -n 5
+
+top-global-route: top-cts
+	@$(STAGE) global_route $(TOP_BUILD)/5_1_global_route.stamp \
+	    $(foreach f,$(TOP_CORNERS) $(TOP_FLOW)/global_route.tcl $(TOP_BUILD)/4_1_cts.odb,-i $(f)) \
+	    -o $(TOP_BUILD)/5_1_global_route.odb -- $(OPENROAD) $(TOP_FLOW)/global_route.tcl
+	@grep -E "^(worst slack|tns|Area|Overflow|Total)" $(TOP_BUILD)/logs/global_route.log | tail -n 6
+
+top-route: top-global-route
+	@$(STAGE) detail_route $(TOP_BUILD)/5_2_detail_route.stamp \
+	    $(foreach f,$(TOP_CORNERS) $(TOP_FLOW)/detail_route.tcl $(TOP_BUILD)/5_1_global_route.odb,-i $(f)) \
+	    -o $(TOP_BUILD)/5_2_detail_route.odb -- $(OPENROAD) $(TOP_FLOW)/detail_route.tcl
+
+# The GDS takes the partition's own GDS for its eight instances.
+TOP_GDS_CELLS := $(PART_GDS_CELLS) $(PART_BUILD)/6_final.gds
+TOP_LYT := $(TOP_BUILD)/objects/klayout.lyt
+
+top-final: top-route
+	@$(STAGE) fill $(TOP_BUILD)/6_1_fill.stamp \
+	    $(foreach f,$(TOP_CORNERS) $(TOP_FLOW)/fill.tcl $(TOP_BUILD)/5_2_detail_route.odb,-i $(f)) \
+	    -o $(TOP_BUILD)/6_final.odb -o $(TOP_BUILD)/6_final.def -o $(TOP_BUILD)/6_final.v -- \
+	    $(OPENROAD) $(TOP_FLOW)/fill.tcl
+	@mkdir -p $(dir $(TOP_LYT))
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	    --output $(TOP_LYT) --reference-dir $(TOP_BUILD) --lef-files $(shell sed -n \
+	    's/^set platform(\(TECH_LEF\|SC_LEF\|ADDITIONAL_LEFS\)) {\(.*\)}$$/\2/p' $(TOP_BUILD)/1_synth.platform.tcl)
+	@$(STAGE) gds $(TOP_BUILD)/6_2_gds.stamp \
+	    $(foreach f,$(TOP_BUILD)/6_final.def $(TOP_LYT) $(TOP_GDS_CELLS),-i $(f)) \
+	    -o $(TOP_BUILD)/6_final.gds -- env GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=rata_wge \
+	    -rd in_def=$(TOP_BUILD)/6_final.def -rd in_files="$(TOP_GDS_CELLS)" -rd seal_file= \
+	    -rd out_file=$(TOP_BUILD)/6_final.gds -rd tech_file=$(TOP_LYT) -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py
+	@$(STAGE) final_timing $(TOP_BUILD)/6_3_final_timing.stamp \
+	    $(foreach f,$(TOP_CORNERS) $(TOP_FLOW)/final_timing.tcl $(TOP_BUILD)/6_final.odb,-i $(f)) \
+	    -o $(TOP_BUILD)/6_final.spef -o $(TOP_BUILD)/reports/6_final_timing.rpt -- \
+	    $(OPENROAD) $(TOP_FLOW)/final_timing.tcl
+	@grep -E "^(Cells|worst slack|tns)" $(TOP_BUILD)/reports/6_final_timing.rpt
+
+# Hand-off views
+# Each corner's Liberty is written in a session of its own.
+TOP_VIEW_INPUTS := $(TOP_CORNERS) $(TOP_FLOW)/views.tcl $(CURDIR)/constraints/rata_wge_shift.sdc \
+                   $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef $(PART_BUILD)/views/wge_part_typical.lib
+HANDOFF := $(CURDIR)/build/handoff
+
+.PHONY: top-views handoff
+
+top-views: top-final
+	@$(STAGE) views_slow $(TOP_BUILD)/views/slow.stamp $(foreach f,$(TOP_VIEW_INPUTS),-i $(f)) \
+	    -o $(TOP_BUILD)/views/rata_wge_slow.lib -o $(TOP_BUILD)/views/rata_wge.lef -- \
+	    env VIEW_CORNER=slow $(OPENROAD) $(TOP_FLOW)/views.tcl
+	@$(STAGE) views_fast $(TOP_BUILD)/views/fast.stamp $(foreach f,$(TOP_VIEW_INPUTS),-i $(f)) \
+	    -o $(TOP_BUILD)/views/rata_wge_fast.lib -- env VIEW_CORNER=fast $(OPENROAD) $(TOP_FLOW)/views.tcl
+	@$(STAGE) views_typical $(TOP_BUILD)/views/typical.stamp $(foreach f,$(TOP_VIEW_INPUTS),-i $(f)) \
+	    -o $(TOP_BUILD)/views/rata_wge_typical.lib -- env VIEW_CORNER=typical $(OPENROAD) $(TOP_FLOW)/views.tcl
+
+# Collect what integration takes: the top's GDS, LEF, Liberty, netlists, SPEF and SDC
+handoff: top-views
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
+	cp $(TOP_BUILD)/6_final.gds $(HANDOFF)/rata_wge.gds
+	cp $(TOP_BUILD)/views/rata_wge.lef $(HANDOFF)/rata_wge.lef
+	cp $(TOP_BUILD)/views/rata_wge_slow.lib $(TOP_BUILD)/views/rata_wge_fast.lib \
+	    $(TOP_BUILD)/views/rata_wge_typical.lib $(HANDOFF)/lib/
+	cp $(TOP_BUILD)/6_final.v $(HANDOFF)/netlist/rata_wge.v
+	cp $(PART_BUILD)/6_final.v $(HANDOFF)/netlist/wge_part.v
+	cp $(TOP_BUILD)/6_final.spef $(HANDOFF)/spef/rata_wge.spef
+	cp $(PART_BUILD)/6_final.spef $(HANDOFF)/spef/wge_part.spef
+	cp $(CURDIR)/constraints/rata_wge_func.sdc $(CURDIR)/constraints/rata_wge_shift.sdc $(HANDOFF)/sdc/
+	@ls -l $(HANDOFF) $(HANDOFF)/*

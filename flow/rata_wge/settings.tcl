@@ -21,6 +21,9 @@ set part_timer_mw 46.0
 
 # Placement
 set place_density 0.60
+# Lower left corner of the held broadcast registers, 12 columns 2 um apart over the
+# mouth of the channel between the first and second north-row partitions
+set broadcast_origin {125.5 190.08}
 
 # Routing
 set routing_top_layer M7
@@ -34,3 +37,7 @@ set scan_chains {
 set scan_unscanned {
     u_core_reset.* u_apb_reset.* *u_request_sync.* *u_acknowledge_sync.* *u_state_sync.*
 }
+
+# Global routing
+# Each layer's capacity is derated by this share for the router's detours.
+set routing_adjustment 0.25

@@ -1,0 +1,32 @@
+# Top detailed routing
+
+source [file dirname [info script]]/../scripts/session.tcl
+source [file dirname [info script]]/corners.tcl
+open_stage_corners 5_1_global_route.odb
+file mkdir $build/reports
+
+# Route
+detailed_route -output_drc $build/reports/5_2_route_drc.rpt \
+    -output_maze $build/reports/5_2_maze.log -drc_report_iter_step 5 -verbose 1
+
+# Check antennas
+# The ASAP7 technology LEF has no antenna rules, so the check is expected to be empty.
+set antenna_nets [check_antennas -report_file $build/reports/5_2_antennas.rpt]
+if {$antenna_nets} {
+    repair_antennas
+    detailed_route -output_drc $build/reports/5_2_route_drc.rpt -verbose 1
+    check_antennas -report_file $build/reports/5_2_antennas.rpt
+}
+
+# Count the remaining violations
+set violations 0
+set report [open $build/reports/5_2_route_drc.rpt]
+while {[gets $report line] >= 0} {
+    if {[string match violation* $line]} {
+        incr violations
+    }
+}
+close $report
+puts "Routing violations: $violations"
+
+save_stage 5_2_detail_route.odb
