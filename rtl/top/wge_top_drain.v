@@ -88,6 +88,19 @@ module wge_top_drain (
   wire [2:0] head_slot = {out_side, out_side ? read_slot[3:2] : read_slot[1:0]};
   wire [1:0] leaving = out_load ? (out_side ? 2'b10 : 2'b01) : 2'b00;
 
+  // Free a slot for pulling one cycle after it leaves
+  // drn_ready enters at the north edge and the pull registers sit in the spine, so the
+  // slot count takes the registered leave to keep that path within one register stage.
+  reg [1:0] left;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      left <= 2'b00;
+    end else begin
+      left <= leaving;
+    end
+  end
+
   // Pull in drain order, one beat per side every other cycle, with room for the beat
   reg [7:0] pull_next;
   reg [1:0] pull_side;
@@ -98,7 +111,7 @@ module wge_top_drain (
     pull_side = 2'b00;
     for (s = 0; s < 2; s = s + 1) begin
       owner = {s[0], side_turn[2*s +: 2]};
-      if ((announced[2*owner +: 2] != 2'd0) & ~pulled_last[s] & ((outstanding[3*s +: 3] != 3'd4) | leaving[s])) begin
+      if ((announced[2*owner +: 2] != 2'd0) & ~pulled_last[s] & ((outstanding[3*s +: 3] != 3'd4) | left[s])) begin
         pull_next[owner] = 1'b1;
         pull_side[s] = 1'b1;
       end
@@ -120,7 +133,7 @@ module wge_top_drain (
       end
       for (s = 0; s < 2; s = s + 1) begin
         side_turn[2*s +: 2] <= side_turn[2*s +: 2] + {1'b0, pull_side[s]};
-        outstanding[3*s +: 3] <= outstanding[3*s +: 3] + {2'd0, pull_side[s]} - {2'd0, leaving[s]};
+        outstanding[3*s +: 3] <= outstanding[3*s +: 3] + {2'd0, pull_side[s]} - {2'd0, left[s]};
       end
     end
   end
