@@ -80,7 +80,9 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # Hold scan_in low. With scan_en low no register takes it, and a constant
 # leaves no endpoint of the chains untimed.
 set_case_analysis 0 [get_ports {scan_in[*]}]
-set_input_delay -clock clk 0 [get_ports {test_mode scan_en scan_in[*]}]
+# Time them from the mean clock arrival like the other ports. The flow leaves scan_en free,
+# and against an ideal clock its hold repair strung 26 buffers on it.
+set_input_delay {*}$core_outside 0 [get_ports {test_mode scan_en scan_in[*]}]
 set_output_delay -clock clk 0 [get_ports {scan_out[*]}]
 # Cut scan_out. It carries the last flop of each chain, which nothing
 # outside reads in functional operation.

@@ -295,6 +295,12 @@ partition pin faces the spine. The broadcast bus, the two drain side buses,
 the credits, the clock trunk and scan run along the spine and up the center
 channel between the second and third partitions of the north row.
 
+The top's router has no track over a partition, so every net between the
+north strip and the spine goes up a channel. Three placement rules keep it
+so. The broadcast registers are held at the mouth of the center channel, the
+scan chain on ``clk`` walks the strip first and crosses to the spine once, and
+the clock tree is built around the partitions.
+
 Power grid and bumps
 --------------------
 

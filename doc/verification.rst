@@ -90,17 +90,36 @@ script                          check
                                 ``test_mode`` and ``scan_en`` at 1
 ``scripts/vt_share.py``         SLVT share of each level and of the engine,
                                 against the limit of 32%
-``scripts/check_floorplan.tcl`` the placed partition against its floorplan and
-                                scan targets: utilization, macro orientation
-                                and keep-outs, pin edge, routing layers, chains
+``scripts/check_floorplan.tcl`` the partition against its floorplan and
+                                scan targets: utilization (the placed band, or
+                                53% on the final database with fill left out),
+                                macro orientation and keep-outs, pin edge,
+                                routing layers, chains
+``scripts/flat_timing.sh``      both levels' final netlists in ``sta``, with
+                                sign-off's extracted parasitics of the top and
+                                of each partition instance, in ``func`` and
+                                ``shift`` at the slow and fast corners, one
+                                session each: setup, hold, hold inside a
+                                partition, and every net annotated
+``scripts/own_checks.sh``       runs all of the above on the final layouts,
+                                with the 18 chains of the top
 ==============================  ===============================================
+
+``make signoff`` builds both levels to GDS and the hand-off views, runs
+``signoff run`` on the partition and then the top, and then
+``scripts/own_checks.sh``. The top's outline (about 2:1, every channel at
+most 12 um) and the orientation of its macros are checked by its floorplan
+stage, which stops the build when they are not met. No clock-pin slew script
+is needed, because the constraints set no limit on clock-path slew and
+sign-off's clocks check measures the slew at every register's clock pin.
 
 Each was run once on a damaged input and failed: ``xcheck.sh`` on a copy of
 the core registers without the enable's reset, ``scan_shift.sh`` on netlists
 with a cut, a swapped and a disabled chain, ``vt_share.py`` with its limit set
 below the measured share, and ``check_floorplan.tcl`` on databases with a
-macro turned R90, a pin on the north edge, a wire on M7, a cut chain and a
-shrunk core.
+macro turned R90, a pin on the north edge, a wire on M7, a cut chain, a
+shrunk core, and 1,200 extra buffers in the final partition (57.0% against
+53%).
 
 Known weaknesses
 ----------------

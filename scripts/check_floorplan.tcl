@@ -29,15 +29,28 @@ proc microns {value} {
 }
 
 # Utilization
+# Fill cells don't count. The final database is held to the final target, a placed one to
+# the placed band, which leaves room for the tree and repairs.
 set area 0.0
+set fill 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+        incr fill
+        continue
+    }
     set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
 }
 set utilization [expr {100.0 * $area / [[$block getCoreArea] area]}]
-lassign $placed_utilization_band low high
-result [expr {$utilization >= $low && $utilization <= $high}] \
-    [format "utilization %.1f%% (cells, taps and macros over the core), band %s to %s%%" $utilization $low $high]
+if {$fill} {
+    result [expr {$utilization <= $final_utilization}] \
+        [format "utilization %.1f%% (cells, taps and macros over the core, fill left out), final target %s%%" \
+        $utilization $final_utilization]
+} else {
+    lassign $placed_utilization_band low high
+    result [expr {$utilization >= $low && $utilization <= $high}] \
+        [format "utilization %.1f%% (cells, taps and macros over the core), band %s to %s%%" $utilization $low $high]
+}
 
 # Macros
 set core [$block getCoreArea]

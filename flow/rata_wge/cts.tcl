@@ -25,7 +25,9 @@ puts "Clock pins of [llength $srams] SRAMs disconnected"
 
 # Build the tree
 repair_clock_inverters
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+# The tree keeps its buffers off the partitions, since a branch from the spine up to the
+# strip crossed a partition, where the router has no vertical track.
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -obstruction_aware \
     -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L} -dont_use_dummy_load
 
 # Find the leaf buffers of the ungated core tree

@@ -10,7 +10,7 @@ estimate_parasitics -placement
 
 # Repair setup, then slew and capacitance once more
 repair_timing -setup -repair_tns 100
-repair_design
+repair_design -max_wire_length $max_wire_length
 
 # Legalize the repairs
 detailed_placement

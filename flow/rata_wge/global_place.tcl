@@ -19,10 +19,11 @@ unset_case_analysis [get_ports {test_mode scan_in[*]}]
 remove_buffers
 buffer_ports
 
-# Hold the broadcast registers at the mouth of the west channel
+# Hold the broadcast registers at the mouth of the center channel
 # Their outputs run down to the spine and along it to every partition. Placed by wire
 # length alone, they sat in the strip straight above a partition, where the router has
-# no vertical track. The center channel is left to the drain's side buses.
+# no vertical track. Held at the west channel, they missed setup at the far partitions
+# by up to 516 ps once routed.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set registers {}
@@ -54,7 +55,9 @@ foreach inst $registers {
 }
 
 # Repair slew, capacitance and fanout
-repair_design
+# Long nets get a repeater every 100 um. On M2 a 560 um net along the spine takes about 1 ns,
+# and the global router may well put it there.
+repair_design -max_wire_length $max_wire_length
 set_case_analysis 0 [get_ports {test_mode scan_in[*]}]
 
 report_utilization

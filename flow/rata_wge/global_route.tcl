@@ -10,18 +10,20 @@ file mkdir $build/reports
 # the north strip and the core margin.
 set_global_routing_layer_adjustment $platform(MIN_ROUTING_LAYER)-$routing_top_layer $routing_adjustment
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
+# Overflow left after the iterations is reported, and detailed routing meets it as violations.
+global_route -congestion_iterations 30 -allow_congestion -resistance_aware \
+    -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
 
 # Time on the routes
 estimate_parasitics -global_routing
 report_corners
 
 # Repair slew and capacitance
-repair_design -verbose
+repair_design -max_wire_length $max_wire_length -verbose
 global_route -start_incremental
 pad_clock_gates
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_design.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/5_1_congestion_design.rpt
 
 # Repair setup and hold
 estimate_parasitics -global_routing
@@ -29,7 +31,7 @@ repair_timing -setup -hold -hold_margin 10 -repair_tns 100 -verbose
 global_route -start_incremental
 pad_clock_gates
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_timing.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/5_1_congestion_timing.rpt
 
 # Repair antennas
 repair_antennas -iterations 5

@@ -22,11 +22,13 @@ set part_timer_mw 46.0
 # Placement
 set place_density 0.60
 # Lower left corner of the held broadcast registers, 12 columns 2 um apart over the
-# mouth of the channel between the first and second north-row partitions
-set broadcast_origin {125.5 190.08}
+# mouth of the center channel, so that no partition pin is more than about 370 um away
+set broadcast_origin {268.0 190.08}
 
 # Routing
 set routing_top_layer M7
+# Longest wire between repeaters, in um
+set max_wire_length 100
 
 # Scan
 # One chain on each clock. The synchronizer flops stay unscanned.
@@ -39,5 +41,7 @@ set scan_unscanned {
 }
 
 # Global routing
-# Each layer's capacity is derated by this share for the router's detours.
-set routing_adjustment 0.25
+# Each layer's capacity is derated by this share for the detailed router. The spine's
+# mouth at the center channel took 2,768 of overflow at 0.25 and 921 at 0.15 after three
+# iterations, with the same placement.
+set routing_adjustment 0.15
