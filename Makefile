@@ -22,6 +22,15 @@ all: part-check
 ci:
 	THREADS=$(THREADS) scripts/ci.sh
 
+# Sign-off of both levels
+# Builds each level to GDS and the hand-off views, runs signoff on the partition and then
+# the top, and then the own checks on the final layouts.
+.PHONY: signoff
+signoff: handoff
+	signoff run signoff/wge_part.toml
+	signoff run signoff/rata_wge.toml
+	scripts/own_checks.sh
+
 # Partition wge_part
 
 PART_BUILD := $(CURDIR)/build/wge_part

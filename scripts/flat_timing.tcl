@@ -1,0 +1,78 @@
+# Flat timing across both levels
+
+set root $::env(FLAT_ROOT)
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set top_build $::env(FLAT_TOP_BUILD)
+set part_build $::env(FLAT_PART_BUILD)
+set spef [expr {$corner eq "slow" ? "SS.spef" : "FF.spef"}]
+
+# Read one corner's libraries
+# The SRAMs and register files have a typical view only, which both corners read.
+source $top_build/1_synth.platform.tcl
+set top_macros $platform(ADDITIONAL_LIBS)
+source $part_build/1_synth.platform.tcl
+set libs [expr {$corner eq "slow" ? $platform(WC_NLDM_LIB_FILES) : $platform(BC_NLDM_LIB_FILES)}]
+foreach lib [concat $top_macros $platform(ADDITIONAL_LIBS)] {
+    if {![string match *wge_part_* [file tail $lib]]} {
+        lappend libs $lib
+    }
+}
+suppress_message STA 1212
+foreach lib $libs {
+    read_liberty $lib
+}
+
+# Link both netlists
+read_verilog $::env(FLAT_PART_SIGNOFF)/layout/final.v
+read_verilog $::env(FLAT_TOP_SIGNOFF)/layout/final.v
+link_design rata_wge
+
+# Read sign-off's parasitics of the top and of each partition instance
+read_spef $::env(FLAT_TOP_SIGNOFF)/parasitics/$spef
+set instances [get_cells -filter "ref_name == wge_part" *]
+if {[llength $instances] != 8} {
+    puts "flat_timing: FAILED: [llength $instances] partition instances, 8 expected"
+    exit 1
+}
+foreach instance $instances {
+    read_spef -path [get_full_name $instance] $::env(FLAT_PART_SIGNOFF)/parasitics/$spef
+}
+
+# Read the top's constraints and the partition's macro derates
+set ::clock_tree_built 1
+read_sdc $root/constraints/rata_wge_$mode.sdc
+set register_files [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
+set_timing_derate -early 0.90 -cell_delay $register_files
+set_timing_derate -late 1.10 -cell_delay $register_files
+
+# Check that every net has parasitics
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+puts $annotation
+if {![regexp {Not annotated nets:\s*(\d+)} $annotation -> missing]} {
+    puts "flat_timing: FAILED: no annotation count in the report"
+    exit 1
+}
+
+# Report the worst paths
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+
+# Report the worst hold inside a partition
+set inside ""
+foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
+    set start [get_full_name [get_property $path startpoint]]
+    set end [get_full_name [get_property $path endpoint]]
+    if {[regexp {^u_part\d/} $start] && [regexp {^u_part\d/} $end]} {
+        set inside [get_property $path slack]
+        puts "worst hold inside a partition: $start to $end"
+        break
+    }
+}
+puts [format "flat_timing: %s %s setup %.1f ps, hold %.1f ps, hold inside a partition %s ps, unannotated nets %d" \
+    $mode $corner [expr {$setup * 1e12}] [expr {$hold * 1e12}] \
+    [expr {$inside eq "" ? "none" : [format %.1f [expr {$inside}]]}] $missing]
