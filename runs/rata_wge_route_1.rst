@@ -125,6 +125,41 @@ The router then dropped the non-default rule of one clock net and started
 again, and the run was stopped. The stage now runs 30 iterations and lets
 any overflow that is left go on to detailed routing.
 
+The next run ended its 30 iterations with 361 of overflow, in 17 min 42 s::
+
+    M2             2091383        225023           10.76%             2 /  0 / 82
+    M3             2491370        224535            9.01%             0 /  1 / 45
+    M4             1940922        162905            8.39%             2 /  0 / 185
+    M5             1823175         75347            4.13%             0 /  1 / 17
+    M6             1196873         79942            6.68%             2 /  0 / 32
+    M7             1250818         37426            2.99%             0 /  0 /  0
+    Total         10794541        805178            7.46%             6 /  2 / 361
+
+On its routes the worst setup slack was -524 ps at the slow corner (TNS
+-19,734 ps) before repair, against -664 ps (TNS -80,553 ps) with the
+registers at the west channel. Repair of slew and capacitance added 852
+buffers on 445 nets and left 119 failing endpoints, worst -292 ps. Timing
+repair brought that to one endpoint at -30.6 ps, the drain pair register of
+bit 135, fed from the third and fourth north-row partitions, and hold repair
+resized 83 cells. The stage then stopped on its last report: after the
+antenna repair the parasitic estimate found no global routes (EST-0005), and
+the database was not written. The report now comes before the antenna
+repair, and the stage was started again.
+
+The two runs below differ in more than where the broadcast registers are held:
+the second also has the 100 um repeater rule, resistance-aware routing and
+the new ``scan_en`` delay.
+
+=====================================  ============  ============
+global routing, slow corner            west channel  center channel
+=====================================  ============  ============
+overflow left                          0 (32 it.)    361 (30 it.)
+worst setup slack before repair        -664 ps       -524 ps
+setup TNS before repair                -80,553 ps    -19,734 ps
+failing endpoints after slew repair    1,215         119
+worst setup slack after timing repair  not reached   -30.6 ps
+=====================================  ============  ============
+
 Ideas that did not help
 -----------------------
 

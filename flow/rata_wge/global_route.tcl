@@ -33,15 +33,18 @@ pad_clock_gates
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/5_1_congestion_timing.rpt
 
-# Repair antennas
-repair_antennas -iterations 5
-check_placement -verbose
-check_antennas -report_file $build/reports/5_1_antennas.rpt
-global_connect
-
+# Report on the routes
 report_utilization
 estimate_parasitics -global_routing
 report_clock_skew -setup
 report_clock_skew -hold
 report_corners
+
+# Repair antennas
+# After this repair, on routes with overflow left, the estimate found no global routes
+# (EST-0005) and stopped the stage, so the report comes first.
+repair_antennas -iterations 5
+check_placement -verbose
+check_antennas -report_file $build/reports/5_1_antennas.rpt
+global_connect
 save_stage 5_1_global_route.odb
