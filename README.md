@@ -24,15 +24,16 @@ run column names the record in `runs/` that made the figure.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock | 900 MHz (1.111 ns) | partition routed: setup +25.3 ps, hold +7.7 ps (extracted); top placed: setup +9.3 ps (estimated parasitics, ideal clocks) | `wge_part_route_3`, `rata_wge_place_2` |
+| clock | 900 MHz (1.111 ns) | partition routed: setup +25.3 ps, hold +7.7 ps (extracted); top after its clock tree: setup +2.8 ps, hold +7.8 ps (placement parasitics); top on global routes: one endpoint at -30.6 ps after repair, from a run that stopped before writing its database | `wge_part_route_3`, `rata_wge_route_1` |
 | throughput, sustained run | 1,100 cycles per block at depth 4 | 2,054 at depth 2 (a block is 2,048 cycles by construction); 1,030 at depth 4 | bench `workload` (RTL) |
-| partition utilization | 53% | 52.2% routed | `wge_part_route_3` |
+| partition utilization | 53% | 52.2% on the final database (`scripts/check_floorplan.tcl`, fill left out) | `wge_part_route_3` |
 | top outline | about 2:1, channels at most 12 um | 559.656 x 279.450 um (2.003:1), channels 11.856 to 11.904 um | `rata_wge_place_2` |
-| partition outline | fixed at RTL freeze | 130.464 x 87.480 um (not frozen yet) | `wge_part_route_2` |
+| partition outline | fixed at RTL freeze | die 130.464 x 87.480 um (11,413 um2), core 128.736 x 85.320 um (10,984 um2) | `wge_part_route_2` |
 | IR drop at 1.25 x peak, each rail | 3% (2.1% top, 0.3% partition) | partition 0.26% at its workload power (sign-off ir, fed at its pins); top 1.74% VDD / 1.78% VSS, an estimate at placement with assumed activity | `wge_part_route_3`, `rata_wge_place_2` |
 | SLVT share | under 32% of cells | 0.01% over the engine | `scripts/vt_share.py` on the placed levels |
-| cells | about 215,000 placed | 259,674 (8 x 29,487 routed partitions and 23,778 placed top cells) | `sizing`, `wge_part_route_3`, `rata_wge_place_2` |
-| routing layers | M1 to M6 partition, M1 to M7 top | partition routed on M1 to M6, 0 router violations; top not routed | `wge_part_route_3` |
+| cells | about 215,000 placed | 260,137 (8 x 29,487 routed partitions and 24,241 placed top cells) | `sizing`, `wge_part_route_3`, `rata_wge_route_1` |
+| routing layers | M1 to M6 partition, M1 to M7 top | partition routed on M1 to M6, 0 router violations; top globally routed on M2 to M7 with 361 of overflow left, not detail-routed | `wge_part_route_3`, `rata_wge_route_1` |
+| scan | 2 chains a partition, 18 at the top | partition: 2,129 and 2,130 flops shift; top: all 18 chains traced and shifted on a clock-tree database of the previous RTL (4,905 and 44 top flops) | `scripts/scan_shift.sh` |
 | bench, coverage, mutants | all pass | 12 of 12 runs pass; 99.2% lines, 99.2% branches; mutants 93% and 85% | `wge_part_signoff_1` |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS (27 checks passed) | `wge_part_signoff_1` |
 
@@ -41,10 +42,20 @@ typical-only abstract views and are estimates.
 
 The design is not signed off. The partition `wge_part` is signed off: its
 whole sign-off run gives SIGNOFF PASS (`runs/wge_part_signoff_1.rst`). The top
-has reached detailed placement with eight routed partitions. Its clock tree,
+has its clock tree and is globally routed, with 361 of overflow left at the
+foot of the center channel (`runs/rata_wge_route_1.rst`). Its detailed
 routing, GDS and sign-off are the next work, and every check that needs them
-stands in `signoff/pending`. Flat timing across the hierarchy has not been
-run. The RTL is not frozen yet.
+stands in `signoff/pending`. `make signoff` and the flat timing script are
+written but have not run to the end, since the top has no final database yet.
+
+**RTL freeze.** The RTL is frozen at commit `750ca2f` ("Free a drain slot one
+cycle after it leaves"). A later RTL change needs a reason from a report, a
+review finding or a failing test. The outlines are fixed from here on:
+
+| level | die | core |
+|---|---|---|
+| `wge_part` | 130.464 x 87.480 um (11,413 um2) | 128.736 x 85.320 um (10,984 um2) |
+| `rata_wge` | 559.656 x 279.450 um (156,397 um2) | 557.496 x 277.290 um (154,588 um2) |
 
 The engine is built at lane depth 2, the legal depth nearest the planned
 215,000 cells (`runs/sizing.rst`). A block therefore takes 2,048 cycles, and
@@ -66,6 +77,11 @@ ABC, KLayout, and Python 3.11 with pytest. The ASAP7 kit must be in
 | `make part-place` | synthesis, floorplan, grid, scan and placement of `wge_part` into `build/wge_part/` |
 | `make part-final` | the partition on to clock tree, routing, fill, GDS, extracted timing and its views for the top |
 | `make top-place` | the top with eight routed partitions through detailed placement, into `build/rata_wge/` |
+| `make top-final` | the top on to clock tree, global and detailed routing, fill, GDS and extracted timing |
+| `make handoff` | the top's views per corner and the hand-off set in `build/handoff/`: GDS, LEF, Liberty, netlists, SPEF and SDC |
+| `make signoff` | both levels to GDS, `signoff run` on the partition and then the top, then `scripts/own_checks.sh` |
+| `scripts/flat_timing.sh` | flat timing across both levels in `sta` from sign-off's netlists and parasitics, both modes, slow and fast |
+| `scripts/draw_layout.sh` | a small picture of a database, with a global-routing congestion report on top |
 | `make top-ir-placed` | the top's static IR estimate from the bump map on the placed database |
 | `scripts/xcheck.sh` | four-state Icarus run: no control output is unknown after reset |
 | `scripts/scan_shift.sh` | shifts patterns through every scan chain of a stitched netlist |
