@@ -141,10 +141,19 @@ registers at the west channel. Repair of slew and capacitance added 852
 buffers on 445 nets and left 119 failing endpoints, worst -292 ps. Timing
 repair brought that to one endpoint at -30.6 ps, the drain pair register of
 bit 135, fed from the third and fourth north-row partitions, and hold repair
-resized 83 cells. The stage then stopped on its last report: after the
+inserted 83 buffers. The stage then stopped on its last report: after the
 antenna repair the parasitic estimate found no global routes (EST-0005), and
 the database was not written. The report now comes before the antenna
 repair, and the stage was started again.
+
+The second run repeated the first's figures exactly and wrote its database:
+worst setup -30.6 ps at the slow corner (one endpoint, TNS -30.6 ps), hold
++22.8 ps slow and +10.0 ps fast, 4,800.8 um2 of cells. The router's
+congestion report lists 51 overflowing cells, all at the foot of the center
+channel.
+
+.. image:: rata_wge_route_1_global.png
+   :alt: routed top with a small spot of overflow at the foot of the center channel
 
 The two runs below differ in more than where the broadcast registers are held:
 the second also has the 100 um repeater rule, resistance-aware routing and

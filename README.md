@@ -10,10 +10,11 @@ compacted into dense 16-token blocks, which eight hardened partitions
 additions. The engine is built in ASAP7 at 900 MHz as a shared top (`rata_wge`)
 and eight partition instances.
 
-![Top placement](runs/rata_wge_place.png)
+![Top after global routing](runs/rata_wge_route_1_global.png)
 
-*The top `rata_wge` after detailed placement, with the north strip above two
-rows of four partitions (run record `runs/rata_wge_place_2.rst`).*
+*The top `rata_wge` after global routing, with the north strip above two rows
+of four partitions; orange marks the overflow left at the foot of the center
+channel (run record `runs/rata_wge_route_1.rst`).*
 
 Status
 ------
@@ -24,7 +25,7 @@ run column names the record in `runs/` that made the figure.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock | 900 MHz (1.111 ns) | partition routed: setup +25.3 ps, hold +7.7 ps (extracted); top after its clock tree: setup +2.8 ps, hold +7.8 ps (placement parasitics); top on global routes: one endpoint at -30.6 ps after repair, from a run that stopped before writing its database | `wge_part_route_3`, `rata_wge_route_1` |
+| clock | 900 MHz (1.111 ns) | partition routed: setup +25.3 ps, hold +7.7 ps (extracted); top after its clock tree: setup +2.8 ps, hold +7.8 ps (placement parasitics); top on global routes: one endpoint at -30.6 ps after repair, hold +10.0 ps | `wge_part_route_3`, `rata_wge_route_1` |
 | throughput, sustained run | 1,100 cycles per block at depth 4 | 2,054 at depth 2 (a block is 2,048 cycles by construction); 1,030 at depth 4 | bench `workload` (RTL) |
 | partition utilization | 53% | 52.2% on the final database (`scripts/check_floorplan.tcl`, fill left out) | `wge_part_route_3` |
 | top outline | about 2:1, channels at most 12 um | 559.656 x 279.450 um (2.003:1), channels 11.856 to 11.904 um | `rata_wge_place_2` |
