@@ -148,5 +148,5 @@ cycles.
 The flat timing script and ``scripts/own_checks.sh`` have not yet run to the
 end, since the top has no final database. The flat timing script has only been
 seen to stop on a missing input, not yet to fail on a bad one. The 18-chain
-shift of the top passed on a clock-tree database of the RTL before its last
-change (the registered slot release in the drain), not on the final one.
+shift of the top passed on the clock-tree database of the frozen RTL, not yet
+on a final one.
