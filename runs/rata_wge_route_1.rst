@@ -181,3 +181,17 @@ Ideas that did not help
 * Holding each row's side bus at the west or the east channel raised it to
   17,648, since each join crowded two bits of bus into a few rows.
 * Twenty overflow iterations at 0.15 ended at 4,045, more than three.
+
+Detailed routing
+----------------
+
+Detailed routing of this database was started on 8 threads. Its first pass
+took about 23 minutes and ended with 14,486 violations::
+
+    [INFO DRT-0199]   Number of violations = 14486.
+
+The run was still in its first optimization pass when the work stopped, so
+where the violations lie and whether they clear is not known. Ahead of the
+next run, read the first DRC report and see whether the violations stand at
+the foot of the center channel, where the global routes overflowed, or along
+the partitions' pin edges.

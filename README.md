@@ -33,7 +33,7 @@ run column names the record in `runs/` that made the figure.
 | IR drop at 1.25 x peak, each rail | 3% (2.1% top, 0.3% partition) | partition 0.26% at its workload power (sign-off ir, fed at its pins); top 1.74% VDD / 1.78% VSS, an estimate at placement with assumed activity | `wge_part_route_3`, `rata_wge_place_2` |
 | SLVT share | under 32% of cells | 0.01% over the engine | `scripts/vt_share.py` on the placed levels |
 | cells | about 215,000 placed | 260,137 (8 x 29,487 routed partitions and 24,241 placed top cells) | `sizing`, `wge_part_route_3`, `rata_wge_route_1` |
-| routing layers | M1 to M6 partition, M1 to M7 top | partition routed on M1 to M6, 0 router violations; top globally routed on M2 to M7 with 361 of overflow left, not detail-routed | `wge_part_route_3`, `rata_wge_route_1` |
+| routing layers | M1 to M6 partition, M1 to M7 top | partition routed on M1 to M6, 0 router violations; top globally routed on M2 to M7 with 361 of overflow left; the first detailed-routing pass left 14,486 violations, and the run did not finish | `wge_part_route_3`, `rata_wge_route_1` |
 | scan | 2 chains a partition, 18 at the top | partition: 2,129 and 2,130 flops shift; top: all 18 chains traced and shifted on the clock-tree database of the frozen RTL (4,907 flops on clk, 44 on pclk) | `scripts/scan_shift.sh` |
 | bench, coverage, mutants | all pass | 12 of 12 runs pass; 99.2% lines, 99.2% branches; mutants 93% and 85% | `wge_part_signoff_1` |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS (27 checks passed) | `wge_part_signoff_1` |
