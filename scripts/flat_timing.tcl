@@ -18,7 +18,7 @@ foreach lib [concat $top_macros $platform(ADDITIONAL_LIBS)] {
         lappend libs $lib
     }
 }
-suppress_message STA 1212
+suppress_msg 1212
 foreach lib $libs {
     read_liberty $lib
 }
@@ -47,14 +47,63 @@ set_timing_derate -early 0.90 -cell_delay $register_files
 set_timing_derate -late 1.10 -cell_delay $register_files
 
 # Check that every net has parasitics
+# sta counts the drivers whose nets have no parasitics, and lists them.
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
 puts $annotation
-if {![regexp {Not annotated nets:\s*(\d+)} $annotation -> missing]} {
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> missing]
+        || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
     puts "flat_timing: FAILED: no annotation count in the report"
     exit 1
 }
+# A tie cell's constant and a driver whose net has no load need no parasitics; every
+# other unannotated driver counts as missing.
+set counted [expr {$missing + $partial}]
+set missing 0
+set constant 0
+set unloaded 0
+# Drivers stand one space in, and the loads that a partly annotated driver lacks two.
+foreach line [split $annotation "\n"] {
+    if {![regexp {^ (\S+)$} $line -> name]} {
+        if {[regexp {^(Found|  \S|$)} $line]} {
+            continue
+        }
+        puts "flat_timing: FAILED: unread line in the annotation report: $line"
+        exit 1
+    }
+    set is_port 0
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        set pin [get_ports -quiet $name]
+        set is_port 1
+    }
+    if {$pin eq ""} {
+        puts "flat_timing: FAILED: unannotated driver $name is neither a pin nor a port"
+        exit 1
+    }
+    if {$is_port} {
+        set net [get_nets -quiet $name]
+    } else {
+        set net [get_nets -quiet -of_objects $pin]
+    }
+    set loads [expr {$net eq "" ? {} : [get_pins -quiet -of_objects $net -filter "direction == input"]}]
+    if {!$is_port && [string match TIE* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        incr constant
+    } elseif {[llength $loads] == 0} {
+        incr unloaded
+    } else {
+        incr missing
+        if {$missing <= 20} {
+            puts "flat_timing: no parasitics on the net of $name"
+        }
+    }
+}
+if {$constant + $unloaded + $missing != $counted} {
+    puts "flat_timing: FAILED: read $counted unannotated drivers, sorted [expr {$constant + $unloaded + $missing}]"
+    exit 1
+}
+puts "flat_timing: unannotated drivers: $constant tie cells, $unloaded without loads, $missing counted as missing"
 
 # Report the worst paths
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
