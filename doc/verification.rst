@@ -128,9 +128,12 @@ The mutant draws of both levels pass their bars, but these mutants survive
 and no test at the ports can reach them:
 
 * The partition's check that a block's X slot is full before the block starts
-  (``slot_full`` and the slot select in the sequencer). The dense beat order
-  always delivers a block's X rows before its first dY beat, so the check
-  never decides anything when the top drives the partition.
+  (``slot_full``, the slot select and the new-block flag ``next_new_block`` in
+  the sequencer; the top's draw of the frozen RTL left the flag's condition
+  inverted alive). The dense beat order always delivers a block's X rows
+  before its first dY beat, so the check never decides anything when the top
+  drives the partition, and the bench reaches the partition only through the
+  top.
 * A bank read enable held at 1. It only adds reads whose data nothing uses,
   which changes power, not results.
 * The accumulate pipeline's busy flag inverted. It is ORed with the
