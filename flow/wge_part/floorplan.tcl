@@ -66,6 +66,17 @@ if {$core_height < $stack_height} {
 # are multiples of 0.432 um, which is on the site, M3 and M5 grids.
 set core_height [expr {ceil($core_height / $row_pair) * $row_pair}]
 set core_width [expr {ceil($core_width / $x_grid) * $x_grid}]
+# Hold the outline frozen
+# A clean build resynthesizes, and a netlist a few cells smaller gave a core 0.432 um
+# narrower, which would move every partition and channel of the top.
+lassign $frozen_core frozen_width frozen_height
+puts [format "Estimated core %.3f x %.3f um, frozen core %.3f x %.3f um" \
+    $core_width $core_height $frozen_width $frozen_height]
+if {$core_width * $core_height > $frozen_width * $frozen_height} {
+    error "floorplan: the netlist needs a larger core than the frozen outline"
+}
+set core_width $frozen_width
+set core_height $frozen_height
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 puts [format "Outline: die %.3f x %.3f um (%.1f um2), core %.3f x %.3f um (%.1f um2), planned final utilization %.1f%%" \

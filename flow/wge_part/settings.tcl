@@ -2,6 +2,9 @@
 
 # Floorplan
 set final_utilization 53
+# Core outline fixed at RTL freeze, in um (die 130.464 x 87.480 um with the margins). The
+# floorplan still prints the outline that its estimate from the netlist would give.
+set frozen_core {128.736 85.320}
 set macro_halo 2.0
 set pin_layer M5
 set pin_edge south
