@@ -92,7 +92,7 @@ top-sources: top-pdn
 	FLOW_BUILD=$(TOP_BUILD) $(OPENROAD) $(TOP_FLOW)/bumps/power_sources.tcl
 
 # Clock tree, routing and the final database
-.PHONY: top-cts top-global-route top-route top-final
+.PHONY: top-cts top-global-route top-route top-eco top-final
 
 TOP_CORNERS := $(TOP_SESSION) $(TOP_FLOW)/corners.tcl $(PART_FLOW)/corners.tcl \
                $(PART_LIB) $(PART_BUILD)/views/wge_part_fast.lib
@@ -113,6 +113,14 @@ top-route: top-global-route
 	@$(STAGE) detail_route $(TOP_BUILD)/5_2_detail_route.stamp \
 	    $(foreach f,$(TOP_CORNERS) $(TOP_FLOW)/detail_route.tcl $(TOP_BUILD)/5_1_global_route.odb,-i $(f)) \
 	    -o $(TOP_BUILD)/5_2_detail_route.odb -- $(OPENROAD) $(TOP_FLOW)/detail_route.tcl
+
+# Timing and slew ECO on the extracted routes
+# Not yet in the chain to the final database: it writes 5_3_eco.odb beside it.
+top-eco: top-route
+	@$(STAGE) eco $(TOP_BUILD)/5_3_eco.stamp \
+	    $(foreach f,$(TOP_CORNERS) $(TOP_FLOW)/eco.tcl $(TOP_BUILD)/5_2_detail_route.odb,-i $(f)) \
+	    -o $(TOP_BUILD)/5_3_eco.odb -- $(OPENROAD) $(TOP_FLOW)/eco.tcl
+	@grep -E "^(ECO|Routing violations|worst slack|Before|After)" $(TOP_BUILD)/logs/eco.log
 
 # The GDS takes the partition's own GDS for its eight instances.
 TOP_GDS_CELLS := $(PART_GDS_CELLS) $(PART_BUILD)/6_final.gds
