@@ -1,0 +1,56 @@
+Partition rebuild 1: the frozen RTL from a clean synthesis
+==========================================================
+
+The partition that the top is built from (``wge_part_route_3``, signed off
+in ``wge_part_signoff_1``) was synthesized before two RTL commits that arm
+the RTL assertions only after a full-length reset. Those commits touch only
+the checks, and sign-off's equivalence and RTL checks compared that
+partition's final netlist with the frozen RTL and passed. A clean build
+synthesizes the frozen RTL anew, so this run took the partition through the
+committed flow from synthesis to sign-off in a scratch build folder, on 4
+threads (the Makefile's default is 8, so the databases of a default build may
+differ in detail).
+
+Synthesis gives 27,527 cells, against 27,721 in the built partition. The
+floorplan then sized its core from that netlist, 0.432 um narrower than the
+frozen outline::
+
+    Outline: die 130.032 x 87.480 um (11375.2 um2), core 128.304 x 85.320 um
+
+A partition of that width would move every partition and channel of the top,
+so the flow now holds the core at its frozen 128.736 x 85.320 um and stops
+when a netlist would need more. A clean synthesis now gets the frozen die of
+130.464 x 87.480 um.
+
+Stage times on 4 threads: synthesis 70 s, floorplan to detailed placement
+3 min, clock tree 61 s, global route 405 s, detailed route 3,218 s, fill, GDS,
+extracted timing and the three views 2.5 min. The extracted timing::
+
+    Cells: 29574, 4100.3 um2 without fill and taps, taps 47.5 um2,
+           macros 1591.7 um2, utilization 52.4%
+    worst slack max slow 19.7 ps
+    worst slack min fast  6.4 ps
+
+The whole ``signoff run`` of ``signoff/wge_part.toml`` on this build, made in
+a scratch copy of the repository (so the lock was not compared), gave::
+
+    SIGNOFF PASS wge_part: 27 passed; not applicable: lock, frozen, antenna,
+    rebuilt, levels, goals, faults
+    setup_slack_ns=0.019703 hold_slack_ns=0.006383 cell_area_um2=4100.3
+    utilisation_pct=52.43 power_mw=51.582
+
+=====================  ===================  ===================
+partition              built (route 3)      clean rebuild
+=====================  ===================  ===================
+synthesized cells      27,721               27,527
+die                    130.464 x 87.480 um  130.032 x 87.480 um
+placed cells           29,487               29,574
+cell area              4,094.1 um2          4,100.3 um2
+setup, slow            +25.3 ps             +19.7 ps
+hold, fast             +7.7 ps              +6.4 ps
+sign-off               SIGNOFF PASS         SIGNOFF PASS
+=====================  ===================  ===================
+
+The rebuild's hold margin of 6.4 ps is 1.3 ps below the built partition's,
+and flat timing found the built partition's hold 5.1 ps worse inside the top
+than alone, so a rebuilt partition would keep about 1 ps.
