@@ -100,7 +100,9 @@ script                          check
                                 of each partition instance, in ``func`` and
                                 ``shift`` at the slow and fast corners, one
                                 session each: setup, hold, hold inside a
-                                partition, and every net annotated
+                                partition, and every net that has loads
+                                annotated (tie cells and unloaded drivers
+                                are counted apart)
 ``scripts/own_checks.sh``       runs all of the above on the final layouts,
                                 with the 18 chains of the top
 ==============================  ===============================================
@@ -119,7 +121,10 @@ with a cut, a swapped and a disabled chain, ``vt_share.py`` with its limit set
 below the measured share, and ``check_floorplan.tcl`` on databases with a
 macro turned R90, a pin on the north edge, a wire on M7, a cut chain, a
 shrunk core, and 1,200 extra buffers in the final partition (57.0% against
-53%).
+53%), and ``flat_timing.sh`` with every tenth net cut from the partition's
+SPEF of both corners (23,728 nets without parasitics). The partition's
+floorplan stage stops when the netlist needs a larger core than the frozen
+outline, as it did with a frozen core set 7.8 um narrower.
 
 Known weaknesses
 ----------------

@@ -195,3 +195,7 @@ where the violations lie and whether they clear is not known. Ahead of the
 next run, read the first DRC report and see whether the violations stand at
 the foot of the center channel, where the global routes overflowed, or along
 the partitions' pin edges.
+
+The routing of this database was taken up again in ``rata_wge_route_2``: the
+violations cleared to one short, at a partition's edge beside the center
+channel.

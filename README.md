@@ -10,11 +10,11 @@ compacted into dense 16-token blocks, which eight hardened partitions
 additions. The engine is built in ASAP7 at 900 MHz as a shared top (`rata_wge`)
 and eight partition instances.
 
-![Top after global routing](runs/rata_wge_route_1_global.png)
+![Top after detailed routing](runs/rata_wge_route_2.png)
 
-*The top `rata_wge` after global routing, with the north strip above two rows
-of four partitions; orange marks the overflow left at the foot of the center
-channel (run record `runs/rata_wge_route_1.rst`).*
+*The top `rata_wge` after detailed routing: its cells (red) in the north
+strip, the center channel and the spine, between two rows of four partitions
+(run record `runs/rata_wge_route_2.rst`).*
 
 Status
 ------
@@ -25,29 +25,34 @@ run column names the record in `runs/` that made the figure.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock | 900 MHz (1.111 ns) | partition routed: setup +25.3 ps, hold +7.7 ps (extracted); top after its clock tree: setup +2.8 ps, hold +7.8 ps (placement parasitics); top on global routes: one endpoint at -30.6 ps after repair, hold +10.0 ps | `wge_part_route_3`, `rata_wge_route_1` |
+| clock | 900 MHz (1.111 ns) | partition signed off: setup +25.3 ps, hold +7.7 ps; top in sign-off's timing through the partition's views: setup -209.9 ps (25 endpoints), hold -3.0 ps (func) and -91.4 ps (shift); flat across both levels: setup -234.4 ps, hold -11.4 ps (func) and -73.6 ps (shift) | `wge_part_signoff_1`, `rata_wge_route_2` |
 | throughput, sustained run | 1,100 cycles per block at depth 4 | 2,054 at depth 2 (a block is 2,048 cycles by construction); 1,030 at depth 4 | bench `workload` (RTL) |
 | partition utilization | 53% | 52.2% on the final database (`scripts/check_floorplan.tcl`, fill left out) | `wge_part_route_3` |
 | top outline | about 2:1, channels at most 12 um | 559.656 x 279.450 um (2.003:1), channels 11.856 to 11.904 um | `rata_wge_place_2` |
 | partition outline | fixed at RTL freeze | die 130.464 x 87.480 um (11,413 um2), core 128.736 x 85.320 um (10,984 um2) | `wge_part_route_2` |
-| IR drop at 1.25 x peak, each rail | 3% (2.1% top, 0.3% partition) | partition 0.26% at its workload power (sign-off ir, fed at its pins); top 1.74% VDD / 1.78% VSS, an estimate at placement with assumed activity | `wge_part_route_3`, `rata_wge_place_2` |
-| SLVT share | under 32% of cells | 0.01% over the engine | `scripts/vt_share.py` on the placed levels |
-| cells | about 215,000 placed | 260,137 (8 x 29,487 routed partitions and 24,241 placed top cells) | `sizing`, `wge_part_route_3`, `rata_wge_route_1` |
-| routing layers | M1 to M6 partition, M1 to M7 top | partition routed on M1 to M6, 0 router violations; top globally routed on M2 to M7 with 361 of overflow left; the first detailed-routing pass left 14,486 violations, and the run did not finish | `wge_part_route_3`, `rata_wge_route_1` |
+| IR drop at 1.25 x peak, each rail | 3% (2.1% top, 0.3% partition) | partition 0.26% at its workload power (sign-off ir, fed at its pins); top 1.872% VDD / 1.870% VSS (sign-off ir, fed at the bumps, 427.3 mW at TT) | `wge_part_route_3`, `rata_wge_route_2` |
+| SLVT share | under 32% of cells | 0.04% partition, 0.39% top, 0.08% over the engine | `scripts/vt_share.py` on the final databases |
+| cells | about 215,000 placed | 266,356 (8 x 29,487 partition cells and 30,460 top cells, routed) | `sizing`, `wge_part_route_3`, `rata_wge_route_2` |
+| routing layers | M1 to M6 partition, M1 to M7 top | partition routed on M1 to M6, 0 violations; top routed on M2 to M7, 1 short left on M6 | `wge_part_route_3`, `rata_wge_route_2` |
 | scan | 2 chains a partition, 18 at the top | partition: 2,129 and 2,130 flops shift; top: all 18 chains traced and shifted on the clock-tree database of the frozen RTL (4,907 flops on clk, 44 on pclk) | `scripts/scan_shift.sh` |
 | bench, coverage, mutants | all pass | 12 of 12 runs pass; 99.2% lines, 99.2% branches; mutants 93% and 85% | `wge_part_signoff_1` |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS (27 checks passed) | `wge_part_signoff_1` |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS (27 checks passed); a clean rebuild of the frozen RTL also passes | `wge_part_signoff_1`, `wge_part_rebuild_1` |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL in the first whole run: setup, hold, slew, 1 short and the partition's outdated report miss; ir, power, clocks, drc, lvs, equiv, rtl and gatesim pass | `rata_wge_route_2` |
 
 Figures that involve the register files and SRAMs rest on their
 typical-only abstract views and are estimates.
 
 The design is not signed off. The partition `wge_part` is signed off: its
 whole sign-off run gives SIGNOFF PASS (`runs/wge_part_signoff_1.rst`). The top
-has its clock tree and is globally routed, with 361 of overflow left at the
-foot of the center channel (`runs/rata_wge_route_1.rst`). Its detailed
-routing, GDS and sign-off are the next work, and every check that needs them
-stands in `signoff/pending`. `make signoff` and the flat timing script are
-written but have not run to the end, since the top has no final database yet.
+is routed to GDS and has had its first whole sign-off run
+(`runs/rata_wge_route_2.rst`). It misses setup by 209.9 ps on broadcast nets
+that detour round the foot of the center channel, hold by 3.0 ps in
+functional and 91.4 ps in shift mode, and the slew limit on 40 pins, and one
+short is left on M6. Each miss stands in `signoff/pending` with its figure.
+The flat timing across both levels fails on the same setup and hold misses.
+`make signoff` has not yet run from a clean checkout to the end: the top's
+route alone takes about three hours, and the partition's clean rebuild was
+run separately (`runs/wge_part_rebuild_1.rst`).
 
 **RTL freeze.** The RTL is frozen at commit `750ca2f` ("Free a drain slot one
 cycle after it leaves"). A later RTL change needs a reason from a report, a
