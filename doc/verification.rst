@@ -153,8 +153,11 @@ Gate simulation and the bench's reset runs start from random states. RTL
 assertions are therefore armed only at the end of a reset of at least eight
 cycles.
 
-The flat timing script and ``scripts/own_checks.sh`` have not yet run to the
-end, since the top has no final database. The flat timing script has only been
-seen to stop on a missing input, not yet to fail on a bad one. The 18-chain
-shift of the top passed on the clock-tree database of the frozen RTL, not yet
-on a final one.
+``scripts/own_checks.sh`` has not yet run as one script. Its steps ran one
+by one on the final databases (run ``rata_wge_route_2``): the partition's
+and the top's scan shift through all 2 and 18 chains, the four-state run,
+the partition's floorplan check (52.2%) and the SLVT share pass; the flat
+timing fails on the top's setup and hold misses (setup -234.4 ps, hold
+-11.4 ps in ``func`` and -73.6 ps in ``shift``). ``make signoff`` has not run
+from a clean checkout to the end: the partition was rebuilt from clean
+(``wge_part_rebuild_1``), the top was not.

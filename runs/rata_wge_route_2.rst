@@ -168,3 +168,24 @@ Next
 * Hold in shift mode at the partitions' scan inputs, and flat hold at the
   partitions' reset inputs, need margin at the top beyond the views'.
 * The ECO stage needs a route that keeps the existing wires.
+
+Own checks on the final databases
+---------------------------------
+
+Run one by one, not yet as ``scripts/own_checks.sh``:
+
+* ``scripts/scan_shift.sh rata_wge --odb build/rata_wge/6_final.odb
+  --part-netlist build/wge_part/6_final.v``: all 18 chains traced and
+  shifted (``scan_shift: rata_wge passed, 18 chains``), in about 55 min.
+* ``scripts/scan_shift.sh wge_part`` on the partition's final database: 2
+  chains pass. ``scripts/xcheck.sh``: pass.
+* ``scripts/check_floorplan.tcl`` on the partition's final database:
+  utilization 52.2% with fill left out, against 53%.
+* ``scripts/vt_share.py`` on both final databases: 12 SLVT of 29,487 cells
+  in the partition (0.04%), 119 of 30,460 at the top (0.39%), 215 of
+  266,356 over the engine (0.08%), against 32%.
+* ``scripts/flat_timing.sh``: fails, as above.
+
+After this run the partition's sign-off was repeated against the current
+files (``wge_part_signoff_2``: SIGNOFF PASS), so the levels check has a
+current partition report for the next run of the top.

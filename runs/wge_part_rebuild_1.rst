@@ -54,3 +54,18 @@ sign-off               SIGNOFF PASS         SIGNOFF PASS
 The rebuild's hold margin of 6.4 ps is 1.3 ps below the built partition's,
 and flat timing found the built partition's hold 5.1 ps worse inside the top
 than alone, so a rebuilt partition would keep about 1 ps.
+
+Second rebuild, with the outline held
+-------------------------------------
+
+The same clean build with the frozen outline in the flow, on the Makefile's
+8 threads (synthesis 61 s, detailed route 1,601 s, about 45 min in all),
+reached GDS at the frozen die::
+
+    Outline: die 130.464 x 87.480 um (11413.0 um2), core 128.736 x 85.320 um
+    Cells: 29569, 4098.8 um2 without fill and taps, utilization 52.2%
+    worst slack max slow 22.9 ps
+    worst slack min fast  7.0 ps
+
+Its sign-off was not run, for lack of time in the session; the first
+rebuild's pass stands for a build at the other outline only.
