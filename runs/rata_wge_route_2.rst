@@ -176,7 +176,7 @@ Run one by one, not yet as ``scripts/own_checks.sh``:
 
 * ``scripts/scan_shift.sh rata_wge --odb build/rata_wge/6_final.odb
   --part-netlist build/wge_part/6_final.v``: all 18 chains traced and
-  shifted (``scan_shift: rata_wge passed, 18 chains``), in about 55 min.
+  shifted (``scan_shift: rata_wge passed, 18 chains``), in 59 min.
 * ``scripts/scan_shift.sh wge_part`` on the partition's final database: 2
   chains pass. ``scripts/xcheck.sh``: pass.
 * ``scripts/check_floorplan.tcl`` on the partition's final database:
