@@ -160,4 +160,7 @@ the partition's floorplan check (52.2%) and the SLVT share pass; the flat
 timing fails on the top's setup and hold misses (setup -234.4 ps, hold
 -11.4 ps in ``func`` and -73.6 ps in ``shift``). ``make signoff`` has not run
 from a clean checkout to the end: the partition was rebuilt from clean
-(``wge_part_rebuild_1``), the top was not.
+(``wge_part_rebuild_1``), the top was not. That clean partition, at the
+frozen outline, misses sign-off on the slew of its scan-enable pins
+(333.8 ps against 320 ps) and on IR drop (0.313% against 0.3%), so a clean
+build does not yet reproduce the signed-off partition that the top uses.

@@ -67,5 +67,19 @@ reached GDS at the frozen die::
     worst slack max slow 22.9 ps
     worst slack min fast  7.0 ps
 
-Its sign-off was not run, for lack of time in the session; the first
-rebuild's pass stands for a build at the other outline only.
+Its whole ``signoff run`` (in a scratch copy, so the lock was not compared)
+did not pass::
+
+    SIGNOFF FAIL wge_part (not signed off): 25 passed; failed: ir, electrical
+    slew/func/SS: 27 pins over; worst lane[0].u_lane.negated_s4[40]$_DFF_P_/SE
+        0.3338 ns (at most 0.32)   (12 pins at TT, 24 at FF, the same in shift)
+    drop/VDD: 0.30586 % (at most 0.3), drop/VSS: 0.31314 % (at most 0.3),
+        2.19 mV at place2896 (118.746, 62.64)
+
+Setup (+22.9 ps), hold (+7.0 ps), drc, lvs, equivalence and the rest pass.
+So a clean build of the committed flow does not yet give a signed-off
+partition: the scan-enable tree leaves register SE pins up to 13.8 ps over
+the slew limit, and the drop near one repeater is 0.013 points over the
+partition's share. The partition that the top uses is the signed-off one of
+``wge_part_route_3``; the flow's repair margins on scan enable and its grid
+near the lanes need to follow before a clean build can replace it.

@@ -36,7 +36,7 @@ run column names the record in `runs/` that made the figure.
 | routing layers | M1 to M6 partition, M1 to M7 top | partition routed on M1 to M6, 0 violations; top routed on M2 to M7, 1 short left on M6 | `wge_part_route_3`, `rata_wge_route_2` |
 | scan | 2 chains a partition, 18 at the top | partition: 2,129 and 2,130 flops shift; top: all 18 chains traced and shifted on the final database, with the partition's final netlist in each instance | `scripts/scan_shift.sh`, `rata_wge_route_2` |
 | bench, coverage, mutants | all pass | 12 of 12 runs pass; 99.2% lines, 99.2% branches; mutants 93% and 85% | `wge_part_signoff_1` |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS (27 checks passed); a clean rebuild of the frozen RTL also passes | `wge_part_signoff_1`, `wge_part_rebuild_1` |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks passed on the current files); a clean rebuild at the frozen outline misses slew on scan-enable pins (333.8 ps against 320 ps) and IR (0.313% against 0.3%) | `wge_part_signoff_2`, `wge_part_rebuild_1` |
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL in the first whole run: setup, hold, slew, 1 short and the partition's outdated report miss; ir, power, clocks, drc, lvs, equiv, rtl and gatesim pass | `rata_wge_route_2` |
 
 Figures that involve the register files and SRAMs rest on their
