@@ -15,7 +15,10 @@ estimate_parasitics -global_routing
 report_corners
 
 # Repair slew and capacitance
-repair_design -verbose
+# The margin holds slew 15% under the limit on the global routes: the clean build at the
+# frozen outline repaired to the limit here and read 333.8 ps against 320 ps on 27
+# scan-enable pins once routed and extracted.
+repair_design -slew_margin 15 -verbose
 global_route -start_incremental
 pad_clock_gates
 detailed_placement

@@ -11,7 +11,7 @@ set_voltage_domain -power VDD -ground VSS
 
 # Standard cell grid
 # The M6 straps are the partition's supply pins, which the top's M7 straps land on.
-# The straps are at half the kit's usual 5.4 um pitch, because the partition's share of
+# The straps are at about half the kit's usual 5.4 um pitch, because the partition's share of
 # the drop is only 0.3%. At 5.4 um the placed partition read 1.4% on VDD, at 2.7 um 0.27%
 # (0.2 activity on every net and the macros' own Liberty power).
 define_pdn_grid -name core -pins M6
