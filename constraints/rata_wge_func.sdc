@@ -58,13 +58,22 @@ set_output_delay {*}$apb_outside -max 5000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # Resets
-set_input_delay -clock clk 0 [get_ports rst_n]
-set_input_delay -clock pclk 0 [get_ports presetn]
 # rst_n and presetn change at any time and enter only the first stage of their
 # own two-flop synchronizer, so they get a wire bound instead of a budget. One
 # core period keeps the settling time of that stage. Hold has no meaning here.
+# Shift mode, where the tester drives them, times them like the other ports from
+# the mean clock arrival, hold included. The flow times them so as well, so that
+# its hold repair also covers shift mode: the first routed top missed that hold by
+# 47 ps at rst_n and 0.3 ps at presetn (sign-off, shift, fast corner).
+if {[info exists ::flow_free_test_controls]} {
+    set_input_delay {*}[at_mean_arrival clk] 0 [get_ports rst_n]
+    set_input_delay {*}[at_mean_arrival pclk] 0 [get_ports presetn]
+} else {
+    set_input_delay -clock clk 0 [get_ports rst_n]
+    set_input_delay -clock pclk 0 [get_ports presetn]
+    set_false_path -hold -from [get_ports {rst_n presetn}]
+}
 set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n presetn}]
-set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # Clock domain crossings
 # clk and pclk have no phase relation. Every crossing is a handshake level or
@@ -78,12 +87,26 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # Scan ports
 # Hold scan_in low. With scan_en low no register takes it, and a constant
-# leaves no endpoint of the chains untimed.
-set_case_analysis 0 [get_ports {scan_in[*]}]
-# Time them from the mean clock arrival like the other ports. The flow leaves scan_en free,
-# and against an ideal clock its hold repair strung 26 buffers on it.
-set_input_delay {*}$core_outside 0 [get_ports {test_mode scan_en scan_in[*]}]
-set_output_delay -clock clk 0 [get_ports {scan_out[*]}]
+# leaves no endpoint of the chains untimed. The flow leaves scan_in free with
+# scan_en, so that its hold repair covers the paths from scan_in into the
+# partitions: held here, they missed hold by up to 91 ps in shift mode on the
+# first routed top.
+if {![info exists ::flow_free_test_controls]} {
+    set_case_analysis 0 [get_ports {scan_in[*]}]
+}
+# Time them from the mean clock arrival like the other ports, chain 17 on pclk,
+# as shift mode does. The flow leaves scan_en free, and against an ideal clock
+# its hold repair strung 26 buffers on it.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 17} {incr chain} {
+    lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$core_outside 0 [get_ports [concat {test_mode scan_en} $core_scan_in]]
+set_input_delay {*}$apb_outside 0 [get_ports {scan_in[17]}]
+set_output_delay -clock clk 0 [get_ports $core_scan_out]
+set_output_delay -clock pclk 0 [get_ports {scan_out[17]}]
 # Cut scan_out. It carries the last flop of each chain, which nothing
 # outside reads in functional operation.
 set_false_path -to [get_ports {scan_out[*]}]

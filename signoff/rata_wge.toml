@@ -101,10 +101,3 @@ scheme = "qualified"
 from = ["u_core_regs.read_value"]
 to = ["u_apb.prdata"]
 reason = "held by the core while acknowledge is high; the APB side takes it only on its synchronised acknowledge"
-
-[[crossing]]
-scheme = "other"
-from = ["u_apb.pslverr"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "u_apb.pslverr is the last flop of the pclk scan chain, whose output scan_out[17] carries data only in shift mode; the functional constraints time every scan output against clk, and functional mode never reads it"

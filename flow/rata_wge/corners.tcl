@@ -40,3 +40,19 @@ proc open_stage_corners {odb {tree_built 1}} {
     set_routing_layers -signal $::platform(MIN_ROUTING_LAYER)-$::routing_top_layer
     set_routing_layers -clock $::platform(MIN_CLK_ROUTING_LAYER)-$::routing_top_layer
 }
+
+# Hold margin at the partitions' clock pins, for hold repair only
+# Hold into a partition reads better through its timing views than in flat timing:
+# the first routed top met it through the views to -3.0 ps, and flat timing found
+# -11.4 ps from the top's part_rst_n register into u_part2. Hold repair therefore sees
+# the partitions' clock pins with this much more hold uncertainty than the SDC's
+# 8 ps, and the reports after it see the SDC's again. A margin of 25 ps on every
+# endpoint instead asked for over 6,800 hold buffers, mostly on the scan chains,
+# and stopped the clock-tree stage (RSZ-0060).
+proc set_partition_hold_margin {margin} {
+    set pins [get_pins u_part*/clk]
+    if {[llength $pins] != 8} {
+        error "corners: expected 8 partition clock pins, found [llength $pins]"
+    }
+    set_clock_uncertainty -hold [expr {8 + $margin}] $pins
+}

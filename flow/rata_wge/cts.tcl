@@ -132,7 +132,10 @@ report_corners
 report_clock_latency -include_internal_latency
 
 # Repair setup and hold
+# Hold is repaired with 10 ps to spare, and more into the partitions (corners.tcl).
+set_partition_hold_margin $partition_hold_margin
 repair_timing -setup -hold -hold_margin 10 -repair_tns 100 -verbose
+set_partition_hold_margin 0
 
 # Legalize the repairs
 pad_clock_gates

@@ -25,6 +25,10 @@ set place_density 0.60
 # mouth of the center channel, so that no partition pin is more than about 370 um away
 set broadcast_origin {268.0 190.08}
 
+# Hold repair
+# Extra hold margin, in ps, on paths that end at a partition's clock pin
+set partition_hold_margin 15
+
 # Routing
 set routing_top_layer M7
 # Longest wire between repeaters, in um
