@@ -18,16 +18,16 @@ rata_wge,wire_length_um,462941
 wge_part,bench_cycles_per_block,2054
 wge_part,bench_cycles_per_block_padded,2056
 wge_part,bench_cycles_per_block_short,2068
-wge_part,cell_area_um2,4094.12
+wge_part,cell_area_um2,4090.26
 wge_part,core_area_um2,10983.8
 wge_part,die_area_um2,11413
 wge_part,excepted_endpoints,12
 wge_part,exceptions,8
-wge_part,hold_slack_ns,0.00771
+wge_part,hold_slack_ns,0.005623
 wge_part,max_delays_ns,11.111
 wge_part,period_ns,1.111
-wge_part,power_mw,51.5654
-wge_part,setup_slack_ns,0.025339
-wge_part,synth_cells,27721
+wge_part,power_mw,51.5715
+wge_part,setup_slack_ns,0.023191
+wge_part,synth_cells,27527
 wge_part,timed_endpoints,18772
-wge_part,wire_length_um,168049
+wge_part,wire_length_um,170885

@@ -53,6 +53,20 @@ def read_overflow(path, dbu):
     return boxes
 
 
+def write_png(path, image):
+    """Write rows of (r, g, b) pixels as an 8-bit RGB PNG."""
+    width, height = len(image[0]), len(image)
+    raw = b"".join(b"\x00" + bytes(v for pixel in row for v in pixel) for row in image)
+
+    def chunk(kind, data):
+        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
+
+    header = struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)
+    png = b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b"")
+    with open(path, "wb") as out:
+        out.write(png)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("dump")
@@ -99,15 +113,7 @@ def main():
         image[0][x] = image[height - 1][x] = (0, 0, 0)
     for y in range(height):
         image[y][0] = image[y][width - 1] = (0, 0, 0)
-    raw = b"".join(b"\x00" + bytes(v for pixel in row for v in pixel) for row in image)
-
-    def chunk(kind, data):
-        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
-
-    header = struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)
-    png = b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b"")
-    with open(args.png, "wb") as out:
-        out.write(png)
+    write_png(args.png, image)
     print(f"draw_layout: wrote {args.png} ({width} x {height})")
 
 
