@@ -8,9 +8,9 @@ file mkdir $build/reports
 # Route
 # The router stops after 30 passes. On the first routed top it was down to one
 # violation by about the 25th, and spent the 39 passes after it, some of them
-# over 20 minutes on one thread, without clearing it.
+# over 20 minutes on one thread, without clearing it. The layers are those of
+# set_routing_layers in open_stage_corners, M2 to M7.
 detailed_route -output_drc $build/reports/5_2_route_drc.rpt -droute_end_iter 30 \
-    -bottom_routing_layer $platform(MIN_ROUTING_LAYER) -top_routing_layer $routing_top_layer \
     -output_maze $build/reports/5_2_maze.log -drc_report_iter_step 5 -verbose 1
 
 # Check antennas
