@@ -311,8 +311,9 @@ bump map. M8 and M9 carry power only, in straps sized for the checkerboard,
 and each bump feeds the M9 straps at several points across its pad. M7 straps
 take the supply down to the partitions' M6 supply pins and to the top's own
 M5 and M6 straps, and M1 and M2 carry the rails. Each partition has M1 and M2
-rails and M5 and M6 straps every 2.7 um, with extra M5 straps over its
-register files.
+rails, M5 strap pairs every 2.688 um (56 M5 tracks, placed so that a pair
+stands just inside each bank's pin-side halo), M6 straps every 2.7 um, and
+extra M5 straps over its register files.
 
 Static drop is linear in current, so the 3% limit at 1.25 times peak power is
 2.4% at peak. It is shared as 2.1% at the top and 0.3% in the partition,

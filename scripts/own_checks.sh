@@ -34,7 +34,6 @@ for file in build/wge_part/6_final.odb build/rata_wge/6_final.odb; do
     fi
 done
 
-step flat_timing scripts/flat_timing.sh
 step scan_part scripts/scan_shift.sh wge_part --odb build/wge_part/6_final.odb
 step scan_top scripts/scan_shift.sh rata_wge --odb build/rata_wge/6_final.odb \
     --part-netlist build/wge_part/6_final.v
@@ -42,6 +41,9 @@ step xcheck scripts/xcheck.sh
 step part_floorplan env CHECK_ODB=build/wge_part/6_final.odb \
     openroad -exit -no_init -no_splash -threads 4 scripts/check_floorplan.tcl
 step vt_share python3 scripts/vt_share.py --part build/wge_part/6_final.odb --top build/rata_wge/6_final.odb
+# Flat timing reads sign-off's exported netlists and parasitics, so it comes last,
+# after the checks that read only the flow's databases.
+step flat_timing scripts/flat_timing.sh
 
 [ $failed -eq 0 ] || echo "failed: ${failures[*]}"
 echo "own_checks: $passed passed, $failed failed"
