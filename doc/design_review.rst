@@ -25,9 +25,11 @@ run that covers it. A second review of the design added the cases S1 to S3.
        most 12 um, and the broadcast and drain reach the spine through the
        center channel.
      - The top floorplan script's channel and aspect check, and the congestion
-       map at global placement and routing. Run ``rata_wge_route_2``: the
-       routed top keeps its channels at 11.856 to 11.904 um; the knot that is
-       left lies at the foot of the center channel, not in the north strip.
+       map at global placement and routing. Runs ``rata_wge_route_2`` and
+       ``rata_wge_route_3``: the routed top keeps its channels at 11.856 to
+       11.904 um; the overflow that is left (227 after the first global
+       routing pass of run 3) lies at the foot of the center channel, not in
+       the north strip.
    * - R2
      - high
      - Chunk 0's 64 X beats arrive back to back, so a partition gets 8 beats in
@@ -69,8 +71,9 @@ run that covers it. A second review of the design added the cases S1 to S3.
        are sized for the checkerboard, and each bump feeds the straps at several
        points across its pad.
      - Early grid analysis from the bump map at floorplan, and sign-off ir at
-       both levels with the bumps as sources. Runs ``wge_part_signoff_1``
-       (0.26%) and ``rata_wge_route_2`` (1.872% VDD, 1.870% VSS).
+       both levels with the bumps as sources. Runs ``wge_part_signoff_3``
+       (0.259% VDD, 0.241% VSS) and ``rata_wge_route_3`` (1.872% VDD,
+       1.871% VSS).
    * - R7
      - medium
      - A raw chunk that completes no block kept the residue SRAM busy for about
@@ -96,8 +99,8 @@ run that covers it. A second review of the design added the cases S1 to S3.
        gate's enable includes the reset.
      - Bench run ``reset_core`` (a transfer offered in every cycle around the
        assertion), the four-state Icarus run, and gate simulation from random
-       starts (sign-off gatesim passes at both levels, run
-       ``rata_wge_route_2``).
+       starts (sign-off gatesim passes at both levels, runs
+       ``wge_part_signoff_3`` and ``rata_wge_route_3``).
    * - R10
      - medium
      - Data differing in 16 of 32 bits with the invert line at 1 toggled 17 of
@@ -113,7 +116,7 @@ run that covers it. A second review of the design added the cases S1 to S3.
      - The outline comes from a trial placement with measured growth and is
        fixed at RTL freeze.
      - The utilization check on the placed database of every run, and on the
-       final database against 53% (52.2%, run ``wge_part_signoff_1``).
+       final database against 53% (52.2%, run ``wge_part_signoff_3``).
    * - R12
      - low
      - A drain stall that held an issued update for a cycle stretched read to

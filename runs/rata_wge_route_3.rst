@@ -1,5 +1,5 @@
 Top routing 3: the top rebuilt on the signed-off partition
-=========================================================
+==========================================================
 
 This run rebuilt the top from synthesis on the partition of
 ``wge_part_signoff_3`` (the clean build at the frozen outline, SIGNOFF PASS).
@@ -171,3 +171,58 @@ repeaters. Four of the segments take 139 to 193 ps each::
      1   10.1   31.7  192.5 1388.2 v wire15248/Y (BUFx12f_ASAP7_75t_R)
      1    4.4   21.7  139.2 1575.1 v wire9036/Y (BUFx16f_ASAP7_75t_R)
                 57.9   17.3 1728.5 v u_part3/bc_data[126] (wge_part)
+
+Sign-off
+--------
+
+``signoff run signoff/rata_wge.toml -j 7 --record`` on the final database
+took 39 min (drc on 314 of the die's 1,568 windows, as the command draws
+them)::
+
+    SIGNOFF FAIL rata_wge (not signed off): 23 passed; failed: drc, lvs;
+    open: routing, slack, electrical, goals
+
+=============  ======================================  ======================================
+check          first top (``rata_wge_route_2``)        this run
+=============  ======================================  ======================================
+setup, SS      -209.9 ps, 25 endpoints                 -324.0 ps, 19 endpoints (TT -12.0 ps)
+hold, func FF  -3.0 ps, 7 endpoints                    -2.1 ps, 1 endpoint
+hold, shift    -71.3 (SS) to -91.4 ps (FF)             -2.1 ps (FF, the same endpoint)
+slew           40 pins over 320 ps, worst 1,556 ps     4 pins over, worst 710.3 ps
+routing        1 short                                 87 violations (55 shorts)
+lvs            pass                                    2 shorts to supplies
+drc            0 in the drawn windows                  10 in the drawn windows
+ir             1.872% VDD, 1.870% VSS                  1.872% VDD, 1.871% VSS (limit 2.1%)
+power, TT      427.3 mW                                427.4 mW
+clocks         port skew 20.6 ps, slew 23.2 ps         port skew 21.1 ps (SS), slew 30.2 ps (TT)
+crossings      196 crossings without an entry          pass
+structure      33 unread inputs not listed             pass
+levels         partition report out of date            pass
+=============  ======================================  ======================================
+
+Equivalence, RTL, gate simulation, bench, coverage, mutants, placement,
+grid, macros, corners, parasitics, SDC, constrained and exceptions pass.
+The only hold miss left is on the top's own scan chain, from
+``u_drain.side_data[160]`` to ``side_data[176]/SI``, by 2.1 ps. The
+drc, lvs and routing misses are the router's violations. Each miss has a
+row in ``signoff/pending``.
+
+Next
+----
+
+* Open M1 to M4 in the partitions' die-core bands again, and keep the M7
+  opening.
+* Plan the broadcast's repeaters in the center channel and the spine before
+  global routing, and hold them from the repairs. Move about 100 ps of the
+  register tree's delay chain to the broadcast side (the partitions' outputs
+  have +154 ps to spare, hold into the partitions +67 ps).
+* Add the partition hold margin at global routing only, not at the clock
+  tree (4,331 hold buffers there, against 2,356).
+* An ECO stage that keeps the routed wires: a trial on the partition
+  cleared the global-route guides of every untouched net before
+  ``detailed_route``. The router then kept the existing wires (170,420 um
+  routed) and rerouted only the 40 nets of 20 resized buffers. Its first
+  pass still walked the whole die (9 min on 3 threads), left 312
+  violations (96 after the second), and stopped in the third pass on
+  DRT-1231 (a pin without an access point). The trial is not part of the
+  flow.

@@ -1,5 +1,5 @@
 Partition sign-off 3: the clean build at the frozen outline signs off
-====================================================================
+=====================================================================
 
 The clean build of ``wge_part_rebuild_1`` (frozen RTL, frozen outline)
 missed sign-off on IR drop (0.313% against 0.3%) and on the slew of 27

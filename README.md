@@ -10,11 +10,11 @@ compacted into dense 16-token blocks, which eight hardened partitions
 additions. The engine is built in ASAP7 at 900 MHz as a shared top (`rata_wge`)
 and eight partition instances.
 
-![Top after detailed routing](runs/rata_wge_route_2.png)
+![Top after detailed routing](runs/rata_wge_route_3.png)
 
 *The top `rata_wge` after detailed routing: its cells (red) in the north
 strip, the center channel and the spine, between two rows of four partitions
-(run record `runs/rata_wge_route_2.rst`).*
+(run record `runs/rata_wge_route_3.rst`).*
 
 Status
 ------
@@ -25,34 +25,36 @@ run column names the record in `runs/` that made the figure.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock | 900 MHz (1.111 ns) | partition signed off: setup +25.3 ps, hold +7.7 ps; top in sign-off's timing through the partition's views: setup -209.9 ps (25 endpoints), hold -3.0 ps (func) and -91.4 ps (shift); flat across both levels: setup -234.4 ps, hold -11.4 ps (func) and -73.6 ps (shift) | `wge_part_signoff_1`, `rata_wge_route_2` |
+| clock | 900 MHz (1.111 ns) | partition signed off: setup +23.2 ps, hold +5.6 ps; top in sign-off's timing through the partition's views: setup -324.0 ps (19 endpoints), hold -2.1 ps (1 endpoint, func and shift) | `wge_part_signoff_3`, `rata_wge_route_3` |
 | throughput, sustained run | 1,100 cycles per block at depth 4 | 2,054 at depth 2 (a block is 2,048 cycles by construction); 1,030 at depth 4 | bench `workload` (RTL) |
-| partition utilization | 53% | 52.2% on the final database (`scripts/check_floorplan.tcl`, fill left out) | `wge_part_route_3` |
+| partition utilization | 53% | 52.2% on the final database (flow's final report, fill left out) | `wge_part_signoff_3` |
 | top outline | about 2:1, channels at most 12 um | 559.656 x 279.450 um (2.003:1), channels 11.856 to 11.904 um | `rata_wge_place_2` |
 | partition outline | fixed at RTL freeze | die 130.464 x 87.480 um (11,413 um2), core 128.736 x 85.320 um (10,984 um2) | `wge_part_route_2` |
-| IR drop at 1.25 x peak, each rail | 3% (2.1% top, 0.3% partition) | partition 0.26% at its workload power (sign-off ir, fed at its pins); top 1.872% VDD / 1.870% VSS (sign-off ir, fed at the bumps, 427.3 mW at TT) | `wge_part_route_3`, `rata_wge_route_2` |
+| IR drop at 1.25 x peak, each rail | 3% (2.1% top, 0.3% partition) | partition 0.259% VDD / 0.241% VSS at its workload power (sign-off ir, fed at its pins); top 1.872% VDD / 1.871% VSS (sign-off ir, fed at the bumps, 427.4 mW at TT) | `wge_part_signoff_3`, `rata_wge_route_3` |
 | SLVT share | under 32% of cells | 0.04% partition, 0.39% top, 0.08% over the engine | `scripts/vt_share.py` on the final databases |
-| cells | about 215,000 placed | 266,356 (8 x 29,487 partition cells and 30,460 top cells, routed) | `sizing`, `wge_part_route_3`, `rata_wge_route_2` |
-| routing layers | M1 to M6 partition, M1 to M7 top | partition routed on M1 to M6, 0 violations; top routed on M2 to M7, 1 short left on M6 | `wge_part_route_3`, `rata_wge_route_2` |
+| cells | about 215,000 placed | 266,516 (8 x 29,480 partition cells and 30,676 top cells, routed) | `sizing`, `wge_part_signoff_3`, `rata_wge_route_3` |
+| routing layers | M1 to M6 partition, M1 to M7 top | partition routed on M1 to M6, 0 violations; top routed on M2 to M7, 87 violations left after 30 router passes | `wge_part_signoff_3`, `rata_wge_route_3` |
 | scan | 2 chains a partition, 18 at the top | partition: 2,129 and 2,130 flops shift; top: all 18 chains traced and shifted on the final database, with the partition's final netlist in each instance | `scripts/scan_shift.sh`, `rata_wge_route_2` |
-| bench, coverage, mutants | all pass | 12 of 12 runs pass; 99.2% lines, 99.2% branches; mutants 93% and 85% | `wge_part_signoff_1` |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks passed on the current files); a clean rebuild at the frozen outline misses slew on scan-enable pins (333.8 ps against 320 ps) and IR (0.313% against 0.3%) | `wge_part_signoff_2`, `wge_part_rebuild_1` |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL in the first whole run: setup, hold, slew, 1 short and the partition's outdated report miss; ir, power, clocks, drc, lvs, equiv, rtl and gatesim pass | `rata_wge_route_2` |
+| bench, coverage, mutants | all pass | 12 of 12 runs pass; 99.3% lines, 99.3% branches; mutants 93.3% and 90% | `wge_part_signoff_3` |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS (27 checks, lock compared) on a clean build of the committed flow at the frozen outline | `wge_part_signoff_3` |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: setup, one 2.1 ps hold miss, slew on 4 pins, and the router's 87 violations (routing, lvs, drc) miss; ir, power, clocks, crossings, structure, equiv, rtl, gatesim and 15 more pass | `rata_wge_route_3` |
 
 Figures that involve the register files and SRAMs rest on their
 typical-only abstract views and are estimates.
 
-The design is not signed off. The partition `wge_part` is signed off: its
-whole sign-off run gives SIGNOFF PASS (`runs/wge_part_signoff_1.rst`). The top
-is routed to GDS and has had its first whole sign-off run
-(`runs/rata_wge_route_2.rst`). It misses setup by 209.9 ps on broadcast nets
-that detour round the foot of the center channel, hold by 3.0 ps in
-functional and 91.4 ps in shift mode, and the slew limit on 40 pins, and one
-short is left on M6. Each miss stands in `signoff/pending` with its figure.
-The flat timing across both levels fails on the same setup and hold misses.
-`make signoff` has not yet run from a clean checkout to the end: the top's
-route alone takes about three hours, and the partition's clean rebuild was
-run separately (`runs/wge_part_rebuild_1.rst`).
+The design is not signed off. The partition `wge_part` is signed off: a
+clean build of the committed flow at the frozen outline gives SIGNOFF PASS
+(`runs/wge_part_signoff_3.rst`), and the top is built from that partition.
+Every stage of both levels in the build folder now matches the committed
+files. The top's latest whole sign-off run (`runs/rata_wge_route_3.rst`)
+misses setup by 324.0 ps on broadcast nets to the east partitions, whose
+repeater chains legalization put in the die's south margin, and hold by
+2.1 ps on one endpoint of its own scan chain. Slew misses on 4 pins. The
+router, stopped after 30 passes, left 87 violations along the partitions'
+edges at the center channel; they also fail lvs (2 shorts) and drc. Each
+miss stands in `signoff/pending` with its figure. `make signoff` has not yet
+run from a clean checkout to the end: the top's route alone takes about two
+and a half hours.
 
 **RTL freeze.** The RTL is frozen at commit `750ca2f` ("Free a drain slot one
 cycle after it leaves"). A later RTL change needs a reason from a report, a
