@@ -79,33 +79,33 @@ Own checks
 These scripts cover what the sign-off command does not measure. Each exits
 with an error when it fails or cannot run.
 
-==============================  ===============================================
-script                          check
-==============================  ===============================================
-``scripts/xcheck.sh``           Icarus run of the RTL from an all-X state with
-                                both resets at their minimum lengths: no
-                                control output is X or Z afterwards
-``scripts/scan_shift.sh``       traces every chain of a stitched netlist and
-                                shifts patterns through it with
-                                ``test_mode`` and ``scan_en`` at 1
-``scripts/vt_share.py``         SLVT share of each level and of the engine,
-                                against the limit of 32%
-``scripts/check_floorplan.tcl`` the partition against its floorplan and
-                                scan targets: utilization (the placed band, or
-                                53% on the final database with fill left out),
-                                macro orientation and keep-outs, pin edge,
-                                routing layers, chains
-``scripts/flat_timing.sh``      both levels' final netlists in ``sta``, with
-                                sign-off's extracted parasitics of the top and
-                                of each partition instance, in ``func`` and
-                                ``shift`` at the slow and fast corners, one
-                                session each: setup, hold, hold inside a
-                                partition, and every net that has loads
-                                annotated (tie cells and unloaded drivers
-                                are counted apart)
-``scripts/own_checks.sh``       runs all of the above on the final layouts,
-                                with the 18 chains of the top
-==============================  ===============================================
+===============================  ===============================================
+script                           check
+===============================  ===============================================
+``scripts/xcheck.sh``            Icarus run of the RTL from an all-X state with
+                                 both resets at their minimum lengths: no
+                                 control output is X or Z afterwards
+``scripts/scan_shift.sh``        traces every chain of a stitched netlist and
+                                 shifts patterns through it with
+                                 ``test_mode`` and ``scan_en`` at 1
+``scripts/vt_share.py``          SLVT share of each level and of the engine,
+                                 against the limit of 32%
+``scripts/check_floorplan.tcl``  the partition against its floorplan and
+                                 scan targets: utilization (the placed band, or
+                                 53% on the final database with fill left out),
+                                 macro orientation and keep-outs, pin edge,
+                                 routing layers, chains
+``scripts/flat_timing.sh``       both levels' final netlists in ``sta``, with
+                                 sign-off's extracted parasitics of the top and
+                                 of each partition instance, in ``func`` and
+                                 ``shift`` at the slow and fast corners, one
+                                 session each: setup, hold, hold inside a
+                                 partition, and every net that has loads
+                                 annotated (tie cells and unloaded drivers
+                                 are counted apart)
+``scripts/own_checks.sh``        runs all of the above on the final layouts,
+                                 with the 18 chains of the top
+===============================  ===============================================
 
 ``make signoff`` builds both levels to GDS and the hand-off views, runs
 ``signoff run`` on the partition and then the top, and then
@@ -153,14 +153,16 @@ Gate simulation and the bench's reset runs start from random states. RTL
 assertions are therefore armed only at the end of a reset of at least eight
 cycles.
 
-``scripts/own_checks.sh`` has not yet run as one script. Its steps ran one
-by one on the final databases (run ``rata_wge_route_2``): the partition's
-and the top's scan shift through all 2 and 18 chains, the four-state run,
-the partition's floorplan check (52.2%) and the SLVT share pass; the flat
-timing fails on the top's setup and hold misses (setup -234.4 ps, hold
--11.4 ps in ``func`` and -73.6 ps in ``shift``). ``make signoff`` has not run
-from a clean checkout to the end: the partition was rebuilt from clean
-(``wge_part_rebuild_1``), the top was not. That clean partition, at the
-frozen outline, misses sign-off on the slew of its scan-enable pins
-(333.8 ps against 320 ps) and on IR drop (0.313% against 0.3%), so a clean
-build does not yet reproduce the signed-off partition that the top uses.
+``scripts/own_checks.sh`` ran as one script on the final databases of run
+``rata_wge_route_3``. Five of its six checks pass. The partition's scan
+shift passes through its 2 chains (2,129 and 2,130 cycles) and the top's
+through all 18. The four-state run passes, and the partition's floorplan
+check reads 52.2%. The SLVT share is 0.17% in the partition, 0.15% at the
+top and 0.17% over the engine. The flat timing fails on the top's misses:
+setup -335.4 ps in ``func`` at the slow corner, and hold -2.1 ps at the fast
+corner in both modes, on the top's own scan chain. Hold inside a partition
+reads +2.5 ps at the fast corner. ``make signoff`` has not run from a clean
+checkout to the end. The partition was built clean with the committed flow
+and signed off (``wge_part_signoff_3``), and the top was rebuilt from
+synthesis on it, so every stage in the build folder matches the committed
+files.

@@ -207,6 +207,28 @@ The only hold miss left is on the top's own scan chain, from
 drc, lvs and routing misses are the router's violations. Each miss has a
 row in ``signoff/pending``.
 
+Own checks
+----------
+
+``scripts/own_checks.sh`` ran as one script for the first time, on this
+run's final databases, beside the sign-off run (flat timing last, once
+sign-off had exported its netlists and parasitics)::
+
+    scan_part     pass   chains 0 and 1: 2,129 and 2,130 cycles
+    scan_top      pass   all 18 chains (16 partition chains, 4,907 flops on
+                         clk, 44 on pclk)
+    xcheck        pass   808 core and 91 APB samples, 0 errors
+    part_floorplan pass  utilization 52.2% (fill left out), target 53%
+    vt_share      pass   SLVT 0.17% partition, 0.15% top, 0.17% engine
+    flat_timing   FAIL   func slow setup -335.4 ps; func and shift fast hold
+                         -2.1 ps; hold inside a partition +2.5 ps (fast)
+    own_checks: 5 passed, 1 failed
+
+Flat setup is 11.4 ps worse than sign-off's through the partition's views.
+The only flat hold miss is sign-off's, ``u_drain.side_data[160]`` to
+``side_data[176]``; no path into a partition misses hold any more (the first
+top read -11.4 ps from ``part_rst_n`` into ``u_part2``).
+
 Next
 ----
 

@@ -25,16 +25,16 @@ run column names the record in `runs/` that made the figure.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock | 900 MHz (1.111 ns) | partition signed off: setup +23.2 ps, hold +5.6 ps; top in sign-off's timing through the partition's views: setup -324.0 ps (19 endpoints), hold -2.1 ps (1 endpoint, func and shift) | `wge_part_signoff_3`, `rata_wge_route_3` |
+| clock | 900 MHz (1.111 ns) | partition signed off: setup +23.2 ps, hold +5.6 ps; top in sign-off's timing through the partition's views: setup -324.0 ps (19 endpoints), hold -2.1 ps (1 endpoint, func and shift); flat across both levels: setup -335.4 ps, hold -2.1 ps (func and shift) | `wge_part_signoff_3`, `rata_wge_route_3` |
 | throughput, sustained run | 1,100 cycles per block at depth 4 | 2,054 at depth 2 (a block is 2,048 cycles by construction); 1,030 at depth 4 | bench `workload` (RTL) |
 | partition utilization | 53% | 52.2% on the final database (flow's final report, fill left out) | `wge_part_signoff_3` |
 | top outline | about 2:1, channels at most 12 um | 559.656 x 279.450 um (2.003:1), channels 11.856 to 11.904 um | `rata_wge_place_2` |
 | partition outline | fixed at RTL freeze | die 130.464 x 87.480 um (11,413 um2), core 128.736 x 85.320 um (10,984 um2) | `wge_part_route_2` |
 | IR drop at 1.25 x peak, each rail | 3% (2.1% top, 0.3% partition) | partition 0.259% VDD / 0.241% VSS at its workload power (sign-off ir, fed at its pins); top 1.872% VDD / 1.871% VSS (sign-off ir, fed at the bumps, 427.4 mW at TT) | `wge_part_signoff_3`, `rata_wge_route_3` |
-| SLVT share | under 32% of cells | 0.04% partition, 0.39% top, 0.08% over the engine | `scripts/vt_share.py` on the final databases |
+| SLVT share | under 32% of cells | 0.17% partition, 0.15% top, 0.17% over the engine | `scripts/own_checks.sh` on the final databases of `rata_wge_route_3` |
 | cells | about 215,000 placed | 266,516 (8 x 29,480 partition cells and 30,676 top cells, routed) | `sizing`, `wge_part_signoff_3`, `rata_wge_route_3` |
 | routing layers | M1 to M6 partition, M1 to M7 top | partition routed on M1 to M6, 0 violations; top routed on M2 to M7, 87 violations left after 30 router passes | `wge_part_signoff_3`, `rata_wge_route_3` |
-| scan | 2 chains a partition, 18 at the top | partition: 2,129 and 2,130 flops shift; top: all 18 chains traced and shifted on the final database, with the partition's final netlist in each instance | `scripts/scan_shift.sh`, `rata_wge_route_2` |
+| scan | 2 chains a partition, 18 at the top | partition: 2,129 and 2,130 flops shift; top: all 18 chains traced and shifted on the final database, with the partition's final netlist in each instance | `scripts/own_checks.sh` on the final databases of `rata_wge_route_3` |
 | bench, coverage, mutants | all pass | 12 of 12 runs pass; 99.3% lines, 99.3% branches; mutants 93.3% and 90% | `wge_part_signoff_3` |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS (27 checks, lock compared) on a clean build of the committed flow at the frozen outline | `wge_part_signoff_3` |
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL: setup, one 2.1 ps hold miss, slew on 4 pins, and the router's 87 violations (routing, lvs, drc) miss; ir, power, clocks, crossings, structure, equiv, rtl, gatesim and 15 more pass | `rata_wge_route_3` |
