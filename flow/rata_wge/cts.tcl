@@ -132,10 +132,11 @@ report_corners
 report_clock_latency -include_internal_latency
 
 # Repair setup and hold
-# Hold is repaired with 10 ps to spare, and more into the partitions (corners.tcl).
-set_partition_hold_margin $partition_hold_margin
+# Hold is repaired with 10 ps to spare. The extra margin into the partitions
+# (corners.tcl) waits for the global routes, on which the wires into the
+# partitions are timed as routed: on the third top's global routes, hold into
+# every partition had +67.5 ps (rata_wge_route_3).
 repair_timing -setup -hold -hold_margin 10 -repair_tns 100 -verbose
-set_partition_hold_margin 0
 
 # Legalize the repairs
 pad_clock_gates

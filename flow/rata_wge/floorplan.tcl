@@ -148,28 +148,26 @@ foreach inst $partitions {
         [microns [$box xMax]] [microns [$box yMax]]]
 }
 
-# Close the partitions' edges on M1 to M6
+# Close the partitions' edges on M5 and M6
 # A partition's abstract obstructs only its core, so the top's grid found
 # slivers of free M6 along the partitions' edges and could not supply them
-# (PDN-0179). M6 is closed over the whole outline. M1 to M5 stay open in a
-# strip of 1.5 um on the pin side, where the router reaches the pins, and are
-# closed elsewhere: on the first routed top, 289 of the 311 violations left
-# after five router passes stood in the open band between a partition's die
-# and core edges along the center channel, where wires and vias on M4 and
-# below met the obstructions above them.
+# (PDN-0179). M6 is closed over the whole outline. M5 stays open in a strip
+# of 1.5 um on the pin side, where the router reaches the pins. M1 to M4 stay
+# open in the band between a partition's die and core edges: closed there, they
+# left fewer tracks at the channels' edges, and the router's violations after ten
+# passes rose from 216 to 291, 205 of them against these obstructions
+# (rata_wge_route_3).
 set tech [ord::get_db_tech]
 set pin_side [expr {round(1.5 * $dbu)}]
 foreach inst $partitions {
     set box [$inst getBBox]
     odb::dbObstruction_create $block [$tech findLayer M6] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-    foreach layer {M1 M2 M3 M4 M5} {
-        if {[$inst getOrient] eq "R0"} {
-            odb::dbObstruction_create $block [$tech findLayer $layer] \
-                [$box xMin] [expr {[$box yMin] + $pin_side}] [$box xMax] [$box yMax]
-        } else {
-            odb::dbObstruction_create $block [$tech findLayer $layer] \
-                [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMax] - $pin_side}]
-        }
+    if {[$inst getOrient] eq "R0"} {
+        odb::dbObstruction_create $block [$tech findLayer M5] \
+            [$box xMin] [expr {[$box yMin] + $pin_side}] [$box xMax] [$box yMax]
+    } else {
+        odb::dbObstruction_create $block [$tech findLayer M5] \
+            [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMax] - $pin_side}]
     }
 }
 

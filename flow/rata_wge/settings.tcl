@@ -49,3 +49,8 @@ set scan_unscanned {
 # mouth at the center channel took 2,768 of overflow at 0.25 and 921 at 0.15 after three
 # iterations, with the same placement.
 set routing_adjustment 0.15
+
+# Broadcast trees
+# The buffer that drives each column's north and south partition pins, over about
+# 100 um of M7
+set column_buffer_cell BUFx6f_ASAP7_75t_R
