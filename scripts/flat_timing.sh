@@ -55,10 +55,19 @@ for mode in func shift; do
             continue
         fi
         echo "$line"
-        read -r setup hold missing < <(echo "$line" |
-            sed -E 's/.*setup (-?[0-9.]+) ps, hold (-?[0-9.]+) ps, .*unannotated nets ([0-9]+).*/\1 \2 \3/')
+        read -r setup hold missing slews < <(echo "$line" |
+            sed -E 's/.*setup (-?[0-9.]+) ps, hold (-?[0-9.]+) ps, .*unannotated nets ([0-9]+), slew violations ([0-9]+).*/\1 \2 \3 \4/')
+        if [ -z "$slews" ] || ! [[ "$slews" =~ ^[0-9]+$ ]]; then
+            echo "flat_timing: unread result line for $mode $corner: $line"
+            failed=1
+            continue
+        fi
         if awk -v s="$setup" -v h="$hold" 'BEGIN { exit !(s < 0 || h < 0) }'; then
             echo "flat_timing: $mode $corner misses timing"
+            failed=1
+        fi
+        if [ "$slews" != 0 ]; then
+            echo "flat_timing: $mode $corner has $slews pins over the slew limit"
             failed=1
         fi
         if [ "$missing" != 0 ]; then

@@ -122,6 +122,30 @@ foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_
         break
     }
 }
-puts [format "flat_timing: %s %s setup %.1f ps, hold %.1f ps, hold inside a partition %s ps, unannotated nets %d" \
+# Check slew against the cell libraries' limits across both levels
+# Sign-off's electrical check reads each partition through its timing view, whose
+# pins carry no slew limit, so a slow edge into a partition shows only here, at the
+# partition's own cells behind the pin.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set slews 0
+set worst_slew ""
+foreach line [split $slew_report "\n"] {
+    if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \(VIOLATED\)$} $line -> pin limit slew slack]} {
+        incr slews
+        if {$slews <= 20} {
+            puts "flat_timing: slew $slew ps over the $limit ps limit at $pin"
+        }
+        if {$worst_slew eq "" || $slew > [lindex $worst_slew 0]} {
+            set worst_slew [list $slew $pin]
+        }
+    } elseif {[regexp {VIOLATED} $line]} {
+        puts "flat_timing: FAILED: unread line in the slew report: $line"
+        exit 1
+    }
+}
+puts [format "flat_timing: %s %s setup %.1f ps, hold %.1f ps, hold inside a partition %s ps, unannotated nets %d, slew violations %d%s" \
     $mode $corner [expr {$setup * 1e12}] [expr {$hold * 1e12}] \
-    [expr {$inside eq "" ? "none" : [format %.1f [expr {$inside}]]}] $missing]
+    [expr {$inside eq "" ? "none" : [format %.1f [expr {$inside}]]}] $missing $slews \
+    [expr {$slews ? " (worst [lindex $worst_slew 0] ps at [lindex $worst_slew 1])" : ""}]]

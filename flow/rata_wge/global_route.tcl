@@ -28,6 +28,44 @@ pin_access
 global_route -congestion_iterations 30 -allow_congestion -resistance_aware \
     -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
 
+# Release the broadcast column nets that the router sent round
+# Global placement holds each column net (a column buffer to its partition pins)
+# from the repairs, for a straight M7 route over the north partition. The router
+# sends most of them round through a channel and along the spine on M2 instead: on
+# the fourth top, 543 of 580 went round, also with every M7 strap over the partitions
+# taken out (541), and 473 when routed alone, so they contend at their ends, not on
+# M7. Unrepaired, the longest such net brought a 766 ps edge to its partition pin,
+# where a partition's timing view sets no slew limit. A net whose route is over 1.5
+# times its pins' span is released here, so that the repair below buffers it.
+set released 0
+set held 0
+foreach net [$block getNets] {
+    if {![string match bctree_*_net [$net getName]] || ![$net isDoNotTouch]} {
+        continue
+    }
+    set length 0
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        set length [expr {$length + max([$box dx], [$box dy])}]
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$length == 0 || $length > 1.5 * $span} {
+        $net setDoNotTouch 0
+        incr released
+    } else {
+        incr held
+    }
+}
+puts "Broadcast column nets: $held held on their routes, $released released to the repairs"
+
 # Time on the routes
 estimate_parasitics -global_routing
 report_corners
