@@ -18,3 +18,5 @@ rata_wge_place_2,detailed placement,9.3,0,11.3,0.100,,3708.9
 wge_part_signoff_1,sign-off (extracted),25.3,0,7.7,0,0,4094.1
 rata_wge_route_1,clock tree,2.8,0,7.8,,,4554.2
 rata_wge_route_1,global route,-30.6,-30.6,10.0,361,,4800.8
+rata_wge_route_4,clock tree,1.5,0,7.5,,,4526.6
+rata_wge_route_4,global route,0.2,0,9.9,0,,4611.7
