@@ -100,9 +100,12 @@ script                           check
                                  of each partition instance, in ``func`` and
                                  ``shift`` at the slow and fast corners, one
                                  session each: setup, hold, hold inside a
-                                 partition, and every net that has loads
+                                 partition, every net that has loads
                                  annotated (tie cells and unloaded drivers
-                                 are counted apart)
+                                 are counted apart), and every pin against
+                                 its cell library's slew limit, the
+                                 partitions' own cells behind their pins
+                                 included
 ``scripts/own_checks.sh``        runs all of the above on the final layouts,
                                  with the 18 chains of the top
 ===============================  ===============================================
@@ -122,7 +125,10 @@ below the measured share, and ``check_floorplan.tcl`` on databases with a
 macro turned R90, a pin on the north edge, a wire on M7, a cut chain, a
 shrunk core, and 1,200 extra buffers in the final partition (57.0% against
 53%), and ``flat_timing.sh`` with every tenth net cut from the partition's
-SPEF of both corners (23,728 nets without parasitics). The partition's
+SPEF of both corners (23,728 nets without parasitics). Its slew check failed
+on the third top's sign-off outputs (``func``, slow corner), on the same 4
+pins that sign-off's electrical check had listed (worst ``wire9768/A`` at
+710.33 ps). The partition's
 floorplan stage stops when the netlist needs a larger core than the frozen
 outline, as it did with a frozen core set 7.8 um narrower.
 
