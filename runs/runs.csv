@@ -20,3 +20,5 @@ rata_wge_route_1,clock tree,2.8,0,7.8,,,4554.2
 rata_wge_route_1,global route,-30.6,-30.6,10.0,361,,4800.8
 rata_wge_route_4,clock tree,1.5,0,7.5,,,4526.6
 rata_wge_route_4,global route,0.2,0,9.9,0,,4611.7
+rata_wge_route_5,global route,0.9,0,9.3,0,,5004.1
+rata_wge_route_5,sign-off (extracted),-6.5,-46.8,1.3,,2,4735.0
