@@ -25,11 +25,14 @@ run that covers it. A second review of the design added the cases S1 to S3.
        most 12 um, and the broadcast and drain reach the spine through the
        center channel.
      - The top floorplan script's channel and aspect check, and the congestion
-       map at global placement and routing. Runs ``rata_wge_route_2`` and
-       ``rata_wge_route_3``: the routed top keeps its channels at 11.856 to
-       11.904 um; the overflow that is left (227 after the first global
-       routing pass of run 3) lies at the foot of the center channel, not in
-       the north strip.
+       map at global placement and routing. Runs ``rata_wge_route_2`` to
+       ``rata_wge_route_5``: the routed top keeps its channels at 11.856 to
+       11.904 um. Run 3 left 227 of overflow after the first global routing
+       pass, at the foot of the center channel, not in the north strip; with
+       the broadcast trees planned in the strip, runs 4 and 5 left none. The
+       router's violations after 30 passes in run 5 (134) lie beside the north
+       partitions along the channels and at the strip's lower edge, none in
+       the middle of the north strip.
    * - R2
      - high
      - Chunk 0's 64 X beats arrive back to back, so a partition gets 8 beats in
@@ -72,8 +75,8 @@ run that covers it. A second review of the design added the cases S1 to S3.
        points across its pad.
      - Early grid analysis from the bump map at floorplan, and sign-off ir at
        both levels with the bumps as sources. Runs ``wge_part_signoff_3``
-       (0.259% VDD, 0.241% VSS) and ``rata_wge_route_3`` (1.872% VDD,
-       1.871% VSS).
+       (0.259% VDD, 0.241% VSS) and ``rata_wge_route_5`` (1.872% VDD,
+       1.870% VSS).
    * - R7
      - medium
      - A raw chunk that completes no block kept the residue SRAM busy for about
@@ -100,7 +103,7 @@ run that covers it. A second review of the design added the cases S1 to S3.
      - Bench run ``reset_core`` (a transfer offered in every cycle around the
        assertion), the four-state Icarus run, and gate simulation from random
        starts (sign-off gatesim passes at both levels, runs
-       ``wge_part_signoff_3`` and ``rata_wge_route_3``).
+       ``wge_part_signoff_3`` and ``rata_wge_route_5``).
    * - R10
      - medium
      - Data differing in 16 of 32 bits with the invert line at 1 toggled 17 of
