@@ -130,3 +130,26 @@ What the next run should take from this
   only the buffer's input to cross a partition; this was not tried.
 * ``wire8256`` is the only slew miss, on a route of 547 um for 88 um of
   distance.
+
+Own checks
+----------
+
+``scripts/own_checks.sh`` ran on the final databases, started beside the
+sign-off run; its flat timing began after the sign-off had finished. Five
+of six checks pass: scan shift through the partition's 2 chains and all 18
+top chains, the four-state run, the partition's utilization (52.2%) and the
+SLVT share (0.17% partition, 0.15% top, 0.17% over the engine's 267,322
+cells). Flat timing fails::
+
+    func  slow  setup  -28.1 ps  hold +17.2 ps  slew violations 3
+    func  fast  setup +300.7 ps  hold  +1.3 ps  slew violations 3
+    shift slow  setup +3478.5 ps hold +28.2 ps  slew violations 3
+    shift fast  setup +3688.0 ps hold  +1.3 ps  slew violations 3
+
+The three slew pins are ``wire8256/A`` (1,040 ps at the slow corner), which
+sign-off lists too, and the partition's own hold buffer behind the
+``bc_data[19]`` pin in ``u_part2`` and ``u_part6`` (758 and 757 ps). That pin
+is on a column net, and its edge reaches the partition's first cell too
+slowly; the partition's timing view gives the pin no slew limit, so
+sign-off's electrical check reads it as clean. Flat setup at the slow corner
+(-28.1 ps) is worse than the view-based -6.5 ps.
