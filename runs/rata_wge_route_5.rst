@@ -151,5 +151,9 @@ sign-off lists too, and the partition's own hold buffer behind the
 ``bc_data[19]`` pin in ``u_part2`` and ``u_part6`` (758 and 757 ps). That pin
 is on a column net, and its edge reaches the partition's first cell too
 slowly; the partition's timing view gives the pin no slew limit, so
-sign-off's electrical check reads it as clean. Flat setup at the slow corner
-(-28.1 ps) is worse than the view-based -6.5 ps.
+sign-off's electrical check reads it as clean. Flat setup at the slow corner is worst on
+the same path as sign-off's, ``bc_data[26]`` into the partition's register
+``bc_data_q[26]`` in ``u_part2`` (-28.1 ps) and ``u_part6`` (-27.8 ps), 21.6 ps
+worse than through the view (-6.5 ps); the third path,
+``bc_data[1]`` to ``bc_data[28]`` inside the broadcast block, reads the same
+-5.7 ps in both.
