@@ -5,6 +5,87 @@ source [file dirname [info script]]/corners.tcl
 open_stage_corners 4_1_cts.odb
 file mkdir $build/reports
 
+# Open the partitions' edge bands on M5 and M6
+# The floorplan closes M5 and M6 over each partition's whole outline, so that the
+# grid finds no sliver of free M6 along its edges (PDN-0179). With the grid built,
+# that is no longer needed: a partition's own shapes on M1 to M6 end inside the
+# obstructions of its abstract, 0.864 um in from its east and west edges and
+# 1.057 um from the edge across from its pins. On the fifth top, 118 of the
+# router's 134 violations were wires on M5 and M6 in those bands beside the
+# channels and under the strip, against the top's obstructions and not against any
+# shape of a partition. Each obstruction is cut back here to the abstract's own
+# obstruction on its layer; M5 keeps the 1.5 um strip on the pin side open.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set opened 0
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set layer [$box getTechLayer]
+    if {[$layer getName] ni {M5 M6}} {
+        continue
+    }
+    set partition ""
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "wge_part"} {
+            continue
+        }
+        set outline [$inst getBBox]
+        if {[$box xMin] >= [$outline xMin] && [$box xMax] <= [$outline xMax]
+                && [$box yMin] >= [$outline yMin] && [$box yMax] <= [$outline yMax]} {
+            set partition $inst
+            break
+        }
+    }
+    if {$partition eq ""} {
+        continue
+    }
+    # The abstract's own obstruction on this layer, in the top's coordinates
+    # (R0 in the north row, MX in the south row, as the floorplan places them)
+    set outline [$partition getBBox]
+    set own {}
+    foreach shape [[$partition getMaster] getObstructions] {
+        if {[[$shape getTechLayer] getName] ne [$layer getName]} {
+            continue
+        }
+        switch [$partition getOrient] {
+            R0 {
+                set own [list [expr {[$outline xMin] + [$shape xMin]}] [expr {[$outline yMin] + [$shape yMin]}] \
+                    [expr {[$outline xMin] + [$shape xMax]}] [expr {[$outline yMin] + [$shape yMax]}]]
+            }
+            MX {
+                set own [list [expr {[$outline xMin] + [$shape xMin]}] [expr {[$outline yMax] - [$shape yMax]}] \
+                    [expr {[$outline xMin] + [$shape xMax]}] [expr {[$outline yMax] - [$shape yMin]}]]
+            }
+            default {
+                error "global_route: [$partition getName] is placed [$partition getOrient]"
+            }
+        }
+    }
+    if {[llength $own] != 4} {
+        error "global_route: [$partition getName] has no obstruction of its own on [$layer getName]"
+    }
+    lassign $own own_x0 own_y0 own_x1 own_y1
+    # Keep the open pin strip: cut only the sides where the floorplan's obstruction
+    # reaches the outline.
+    set x0 [expr {max([$box xMin], $own_x0)}]
+    set x1 [expr {min([$box xMax], $own_x1)}]
+    set y0 [$box yMin]
+    set y1 [$box yMax]
+    if {$y0 == [$outline yMin]} {
+        set y0 [expr {max($y0, $own_y0)}]
+    }
+    if {$y1 == [$outline yMax]} {
+        set y1 [expr {min($y1, $own_y1)}]
+    }
+    odb::dbObstruction_destroy $obstruction
+    odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1
+    incr opened
+}
+if {$opened != 16} {
+    error "global_route: expected 16 partition obstructions on M5 and M6, cut back $opened"
+}
+puts "Partition edge bands opened on M5 and M6: $opened obstructions cut back"
+
 # Route
 # Above the partitions only M7 is free, so horizontal nets keep to the spine,
 # the north strip and the core margin.
@@ -79,9 +160,11 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build/r
 
 # Repair setup and hold
 # Hold is repaired with 10 ps to spare, and more into the partitions (corners.tcl).
+# Setup too keeps 10 ps: the fifth top ended this stage at +0.9 ps and read -6.5 ps
+# after detailed routing, on bc_data[26] into u_part2 and u_part6.
 estimate_parasitics -global_routing
 set_partition_hold_margin $partition_hold_margin
-repair_timing -setup -hold -hold_margin 10 -repair_tns 100 -verbose
+repair_timing -setup -hold -setup_margin 10 -hold_margin 10 -repair_tns 100 -verbose
 set_partition_hold_margin 0
 global_route -start_incremental
 pad_clock_gates
@@ -99,6 +182,21 @@ global_route -start_incremental
 pad_clock_gates
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/5_1_congestion_slew.rpt
+
+# Repair slew once more if the last routes left any
+# On the fifth top the incremental routes after the second repair sent the input
+# of the repeater wire8256 round a 547 um detour (1,038 ps at its pin).
+estimate_parasitics -global_routing
+set slew_violations [sta::max_slew_violation_count]
+puts "Slew violations after the second repair: $slew_violations"
+if {$slew_violations > 0} {
+    repair_design -max_wire_length $max_wire_length -verbose
+    global_route -start_incremental
+    pad_clock_gates
+    detailed_placement
+    global_route -end_incremental -allow_congestion \
+        -congestion_report_file $build/reports/5_1_congestion_slew3.rpt
+}
 
 # Report on the routes
 report_utilization
