@@ -1,9 +1,16 @@
-# Top timing and slew ECO on the routed database
+# Top timing ECO on the routed database: threshold-voltage swaps only
 #
-# Extracts the routed wires, repairs slew, capacitance, setup and hold on them,
-# legalizes only the new and resized cells, and routes again only the nets
-# whose pins were added, resized or moved. With nothing to repair, the database
-# goes on unchanged.
+# ASAP7 builds each cell in three flavours (R, L and SL, slowest to fastest)
+# on one layout: the same outline, pins and metal, only the implant layers
+# differ. So a swap between flavours needs no placement and no routing, and
+# leaves every wire of the routed database as it is. This stage extracts the
+# routed wires, speeds up cells on the setup paths that miss, slows down
+# cells on the hold paths that miss where setup allows, and writes the
+# database on for fill. It changes nothing else.
+#
+# The timing is the functional mode's with the test controls held, as
+# sign-off times it (the flow's other stages leave them free so that shift
+# paths are repaired too). Clock-tree cells and registers are never swapped.
 
 source [file dirname [info script]]/../scripts/session.tcl
 source [file dirname [info script]]/corners.tcl
@@ -11,94 +18,259 @@ open_stage_corners 5_2_detail_route.odb
 file mkdir $build/reports
 set block [ord::get_db_block]
 
+# Hold the test controls, as sign-off's functional mode does
+set ::flow_free_test_controls 0
+read_sdc $::env(FLOW_SDC)
+
 # Time on the extracted wires
 # ASAP7 has one set of extraction rules, which serves both corners.
 define_process_corner -ext_model_index 0 X
-proc extract_and_read {spef} {
-    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-    write_spef $spef
-    foreach corner {slow fast} {
-        read_spef -corner $corner $spef
-    }
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $build/5_3_eco.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/5_3_eco.spef
 }
-extract_and_read $build/5_3_eco_before.spef
-puts "Before the ECO: routed, extracted"
+puts "Before the ECO: routed, extracted, test controls held"
 report_corners
 
-# Record each cell's place and master
-foreach inst [$block getInsts] {
-    set before([$inst getName]) [list [$inst getMaster] {*}[$inst getLocation] [$inst getOrient]]
-}
+# Targets, in ps
+# Setup is repaired to +5 ps and hold to +3 ps. A cell is slowed for hold only
+# where the worst setup path through it keeps 25 ps after the swap's loss.
+set setup_target 5.0
+set hold_target 3.0
+set setup_keep 25.0
+set flavours {R L SL}
 
-# Repair
-global_route -start_incremental
-repair_design -max_wire_length $max_wire_length -verbose
-repair_timing -setup -hold -hold_margin 10 -repair_tns 100 -verbose
-
-# Legalize the new and resized cells only
-set held {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[info exists before($name)] && [$inst getPlacementStatus] eq "PLACED"
-            && [lindex $before($name) 0] eq [$inst getMaster]} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
+# The twin of a master in another flavour, or "" when there is none or its
+# layout differs
+proc flavour_of {master} {
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour]} {
+        return $flavour
     }
+    return ""
 }
-detailed_placement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Route again the nets of every new, resized or moved cell
-set changed 0
-set touched [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [$inst getMaster] {*}[$inst getLocation] [$inst getOrient]]
-    if {[info exists before($name)] && $before($name) eq $now} {
-        continue
+proc twin {master flavour} {
+    set name [regsub {_ASAP7_75t_(R|L|SL)$} [$master getName] _ASAP7_75t_$flavour]
+    set other [[ord::get_db] findMaster $name]
+    if {$other eq "NULL" || [$other getWidth] != [$master getWidth]
+            || [$other getHeight] != [$master getHeight]} {
+        return ""
     }
-    incr changed
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
-            dict set touched [$net getName] $net
+    foreach mterm [$master getMTerms] {
+        set twin_mterm [$other findMTerm [$mterm getName]]
+        if {$twin_mterm eq "NULL"} {
+            return ""
+        }
+        set boxes {}
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        set twin_boxes {}
+        foreach mpin [$twin_mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend twin_boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        if {[lsort $boxes] ne [lsort $twin_boxes]} {
+            return ""
         }
     }
+    return $other
 }
-set unwired 0
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr unwired
-    }
-}
-puts "ECO: $changed new, resized or moved cells, $unwired nets unrouted, [dict size $touched] nets to route"
-global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/5_3_congestion.rpt
-if {$changed > 0} {
-    detailed_route -output_drc $build/reports/5_3_route_drc.rpt -verbose 1
-}
-global_connect
 
-# Count the remaining violations
-set violations 0
-if {[file exists $build/reports/5_3_route_drc.rpt] && $changed > 0} {
-    set report [open $build/reports/5_3_route_drc.rpt]
-    while {[gets $report line] >= 0} {
-        if {[string match violation* $line]} {
-            incr violations
+# The swappable cells on a path: combinational cells after its startpoint,
+# never the clock tree, a register, a macro or a cell outside the three flavours
+proc path_cells {path_end} {
+    set cells {}
+    set started 0
+    set start [get_full_name [get_property $path_end startpoint]]
+    foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        set name [get_full_name $pin]
+        if {!$started} {
+            if {$name eq $start} {
+                set started 1
+            }
+            continue
+        }
+        if {[get_property $pin direction] ne "output"} {
+            continue
+        }
+        # (the database's own object: a timer name escapes the brackets of a bus bit)
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set master [$inst getMaster]
+        if {[$master isBlock] || [flavour_of $master] eq ""
+                || [regexp {^(A?S?DFF|SDF|DHL|DLL|ICG|ASYNC)} [$master getName]]} {
+            continue
+        }
+        lappend cells $inst
+    }
+    return $cells
+}
+
+# The worst slack over every path group
+proc worst {path_delay corner} {
+    set ends [find_timing_paths -path_delay $path_delay -corner $corner -group_path_count 1]
+    if {[llength $ends] == 0} {
+        error "eco: no $path_delay path at the $corner corner"
+    }
+    set slack ""
+    foreach path_end $ends {
+        set value [get_property $path_end slack]
+        if {$slack eq "" || $value < $slack} {
+            set slack $value
         }
     }
-    close $report
+    return $slack
 }
-puts "Routing violations after the ECO: $violations"
 
-# Time again
-extract_and_read $build/5_3_eco_after.spef
-puts "After the ECO: routed, extracted"
-report_utilization
+# The cells on the paths that end under a slack, each once, collected before
+# any swap: a swap rebuilds the cell's pins in the timer, and the paths found
+# before it then point at pins that are gone.
+proc cells_on_paths {path_delay corner slack_max} {
+    set ends [find_timing_paths -path_delay $path_delay -corner $corner -slack_max $slack_max \
+        -group_path_count 400 -endpoint_path_count 1]
+    set names {}
+    foreach path_end $ends {
+        foreach inst [path_cells $path_end] {
+            if {[lsearch -exact $names [$inst getName]] < 0} {
+                lappend names [$inst getName]
+            }
+        }
+    }
+    return [list [llength $ends] $names]
+}
+
+set swapped [dict create]
+proc swap {inst master} {
+    global swapped
+    set name [$inst getName]
+    if {![dict exists $swapped $name]} {
+        dict set swapped $name [[$inst getMaster] getName]
+    }
+    $inst swapMaster $master
+}
+
+# Setup: speed up the cells on each missing path, one flavour a round
+for {set round 1} {$round <= 12} {incr round} {
+    lassign [cells_on_paths max slow $setup_target] endpoints names
+    if {$endpoints == 0} {
+        break
+    }
+    set changed 0
+    foreach name $names {
+        set inst [$block findInst $name]
+        set index [lsearch $flavours [flavour_of [$inst getMaster]]]
+        if {$index < 0 || $index == [llength $flavours] - 1} {
+            continue
+        }
+        set faster [twin [$inst getMaster] [lindex $flavours [expr {$index + 1}]]]
+        if {$faster ne ""} {
+            swap $inst $faster
+            incr changed
+        }
+    }
+    puts [format "ECO setup round %d: %d endpoints under %.1f ps, %d cells faster, worst setup now %.1f ps" \
+        $round $endpoints $setup_target $changed [worst max slow]]
+    if {$changed == 0} {
+        break
+    }
+}
+
+# Slew: a faster flavour of the driver sharpens the edge
+for {set round 1} {$round <= 4} {incr round} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set drivers {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+            foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin_name]] \
+                    -filter "direction == output"] {
+                lappend drivers [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getName]
+            }
+        }
+    }
+    if {[llength $drivers] == 0} {
+        break
+    }
+    set changed 0
+    foreach name [lsort -unique $drivers] {
+        set inst [$block findInst $name]
+        # A register may drive the pin (a scan chain's long hop to its next flop);
+        # its faster twin keeps its clock pin, and hold is checked below.
+        if {$inst eq "NULL" || [regexp {^ICG} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set index [lsearch $flavours [flavour_of [$inst getMaster]]]
+        if {$index < 0 || $index == [llength $flavours] - 1} {
+            continue
+        }
+        set faster [twin [$inst getMaster] [lindex $flavours [expr {$index + 1}]]]
+        if {$faster ne ""} {
+            swap $inst $faster
+            incr changed
+        }
+    }
+    puts "ECO slew round $round: [llength [lsort -unique $drivers]] drivers of pins over the limit, $changed faster"
+    if {$changed == 0} {
+        break
+    }
+}
+
+# Hold: slow down the cells on each missing path where setup allows
+for {set round 1} {$round <= 12} {incr round} {
+    lassign [cells_on_paths min fast $hold_target] endpoints names
+    if {$endpoints == 0} {
+        break
+    }
+    set changed 0
+    foreach name $names {
+        set inst [$block findInst $name]
+        set index [lsearch $flavours [flavour_of [$inst getMaster]]]
+        if {$index <= 0} {
+            continue
+        }
+        set slower [twin [$inst getMaster] [lindex $flavours [expr {$index - 1}]]]
+        if {$slower eq ""} {
+            continue
+        }
+        set before [$inst getMaster]
+        swap $inst $slower
+        set through [find_timing_paths -path_delay max -corner slow \
+            -through [get_pins -of_objects [get_cells $name] -filter "direction == output"]]
+        if {[llength $through] && [get_property [lindex $through 0] slack] < $setup_keep} {
+            $inst swapMaster $before
+            continue
+        }
+        incr changed
+    }
+    puts [format "ECO hold round %d: %d endpoints under %.1f ps, %d cells slower, worst hold now %.1f ps" \
+        $round $endpoints $hold_target $changed [worst min fast]]
+    if {$changed == 0} {
+        break
+    }
+}
+
+# Record every swap
+set record [open $build/reports/5_3_eco_swaps.txt w]
+puts $record "# instance before after"
+set counts [dict create]
+dict for {name before} $swapped {
+    set after [[[$block findInst $name] getMaster] getName]
+    if {$after ne $before} {
+        puts $record "$name $before $after"
+        dict incr counts "[regsub {.*_ASAP7_75t_} $before {}] to [regsub {.*_ASAP7_75t_} $after {}]"
+    }
+}
+close $record
+puts "ECO swaps: [dict size $swapped] cells touched; $counts"
+
+puts "After the ECO: routed, extracted, test controls held"
 report_corners
 save_stage 5_3_eco.odb

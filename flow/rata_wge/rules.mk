@@ -114,21 +114,20 @@ top-route: top-global-route
 	    $(foreach f,$(TOP_CORNERS) $(TOP_FLOW)/detail_route.tcl $(TOP_BUILD)/5_1_global_route.odb,-i $(f)) \
 	    -o $(TOP_BUILD)/5_2_detail_route.odb -- $(OPENROAD) $(TOP_FLOW)/detail_route.tcl
 
-# Timing and slew ECO on the extracted routes
-# Not yet in the chain to the final database: it writes 5_3_eco.odb beside it.
+# Timing ECO on the extracted routes: threshold-voltage swaps, which leave every wire
 top-eco: top-route
 	@$(STAGE) eco $(TOP_BUILD)/5_3_eco.stamp \
 	    $(foreach f,$(TOP_CORNERS) $(TOP_FLOW)/eco.tcl $(TOP_BUILD)/5_2_detail_route.odb,-i $(f)) \
 	    -o $(TOP_BUILD)/5_3_eco.odb -- $(OPENROAD) $(TOP_FLOW)/eco.tcl
-	@grep -E "^(ECO|Routing violations|worst slack|Before|After)" $(TOP_BUILD)/logs/eco.log
+	@grep -E "^(ECO|worst slack|Before|After)" $(TOP_BUILD)/logs/eco.log
 
 # The GDS takes the partition's own GDS for its eight instances.
 TOP_GDS_CELLS := $(PART_GDS_CELLS) $(PART_BUILD)/6_final.gds
 TOP_LYT := $(TOP_BUILD)/objects/klayout.lyt
 
-top-final: top-route
+top-final: top-eco
 	@$(STAGE) fill $(TOP_BUILD)/6_1_fill.stamp \
-	    $(foreach f,$(TOP_CORNERS) $(TOP_FLOW)/fill.tcl $(TOP_BUILD)/5_2_detail_route.odb,-i $(f)) \
+	    $(foreach f,$(TOP_CORNERS) $(TOP_FLOW)/fill.tcl $(TOP_BUILD)/5_3_eco.odb,-i $(f)) \
 	    -o $(TOP_BUILD)/6_final.odb -o $(TOP_BUILD)/6_final.def -o $(TOP_BUILD)/6_final.v -- \
 	    $(OPENROAD) $(TOP_FLOW)/fill.tcl
 	@mkdir -p $(dir $(TOP_LYT))
