@@ -3,14 +3,22 @@
 # ASAP7 builds each cell in three flavours (R, L and SL, slowest to fastest)
 # on one layout: the same outline, pins and metal, only the implant layers
 # differ. So a swap between flavours needs no placement and no routing, and
-# leaves every wire of the routed database as it is. This stage extracts the
-# routed wires, speeds up cells on the setup paths that miss, slows down
-# cells on the hold paths that miss where setup allows, and writes the
-# database on for fill. It changes nothing else.
+# leaves every wire of the routed database as it is. This stage times the
+# routed wires, speeds up cells on the setup paths that miss, sharpens the
+# edge at a pin over the slew limit, slows down cells on the hold paths that
+# miss where setup allows, and writes the database on for fill. It changes
+# nothing else.
+#
+# The wires are extracted in a session of their own (ECO_EXTRACT=1), which
+# writes only the SPEF: extract_parasitics drops the wires' patches from the
+# database in memory, and a database saved after it lost every minimum-area
+# patch (sign-off found 14,875 minimum-area misses on M2 alone). The swaps
+# then run on the routed database as read, timed with that SPEF.
 #
 # The timing is the functional mode's with the test controls held, as
 # sign-off times it (the flow's other stages leave them free so that shift
-# paths are repaired too). Clock-tree cells and registers are never swapped.
+# paths are repaired too). Clock-tree cells are never swapped, and a register
+# only to sharpen the edge at a pin it drives over the slew limit.
 
 source [file dirname [info script]]/../scripts/session.tcl
 source [file dirname [info script]]/corners.tcl
@@ -18,15 +26,21 @@ open_stage_corners 5_2_detail_route.odb
 file mkdir $build/reports
 set block [ord::get_db_block]
 
+# Extract the routed wires, in a session that saves no database
+# ASAP7 has one set of extraction rules, which serves both corners.
+if {[info exists ::env(ECO_EXTRACT)] && $::env(ECO_EXTRACT)} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+    write_spef $build/5_3_eco.spef
+    puts "Wrote 5_3_eco.spef"
+    exit
+}
+
 # Hold the test controls, as sign-off's functional mode does
 set ::flow_free_test_controls 0
 read_sdc $::env(FLOW_SDC)
 
 # Time on the extracted wires
-# ASAP7 has one set of extraction rules, which serves both corners.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $build/5_3_eco.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $build/5_3_eco.spef
 }

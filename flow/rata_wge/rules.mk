@@ -116,8 +116,11 @@ top-route: top-global-route
 
 # Timing ECO on the extracted routes: threshold-voltage swaps, which leave every wire
 top-eco: top-route
-	@$(STAGE) eco $(TOP_BUILD)/5_3_eco.stamp \
+	@$(STAGE) eco_extract $(TOP_BUILD)/5_3_eco_extract.stamp \
 	    $(foreach f,$(TOP_CORNERS) $(TOP_FLOW)/eco.tcl $(TOP_BUILD)/5_2_detail_route.odb,-i $(f)) \
+	    -o $(TOP_BUILD)/5_3_eco.spef -- env ECO_EXTRACT=1 $(OPENROAD) $(TOP_FLOW)/eco.tcl
+	@$(STAGE) eco $(TOP_BUILD)/5_3_eco.stamp \
+	    $(foreach f,$(TOP_CORNERS) $(TOP_FLOW)/eco.tcl $(TOP_BUILD)/5_2_detail_route.odb $(TOP_BUILD)/5_3_eco.spef,-i $(f)) \
 	    -o $(TOP_BUILD)/5_3_eco.odb -- $(OPENROAD) $(TOP_FLOW)/eco.tcl
 	@grep -E "^(ECO|worst slack|Before|After)" $(TOP_BUILD)/logs/eco.log
 
@@ -134,10 +137,17 @@ top-final: top-eco
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 	    --output $(TOP_LYT) --reference-dir $(TOP_BUILD) --lef-files $(shell sed -n \
 	    's/^set platform(\(TECH_LEF\|SC_LEF\|ADDITIONAL_LEFS\)) {\(.*\)}$$/\2/p' $(TOP_BUILD)/1_synth.platform.tcl)
+	@# KLayout's DEF reader drops wire stubs shorter than their width (sixth top: 4 on M2),
+	@# so the GDS is streamed from a copy that gives each such stub as its rectangle.
+	@$(STAGE) gds_def $(TOP_BUILD)/6_2_gds_def.stamp \
+	    $(foreach f,$(TOP_BUILD)/6_final.def $(CURDIR)/scripts/def_end_rects.py,-i $(f)) \
+	    -o $(TOP_BUILD)/6_final_gds.def -- python3 $(CURDIR)/scripts/def_end_rects.py \
+	    $(shell sed -n 's/^set platform(TECH_LEF) {\(.*\)}$$/\1/p' $(TOP_BUILD)/1_synth.platform.tcl) \
+	    $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final_gds.def
 	@$(STAGE) gds $(TOP_BUILD)/6_2_gds.stamp \
-	    $(foreach f,$(TOP_BUILD)/6_final.def $(TOP_LYT) $(TOP_GDS_CELLS),-i $(f)) \
+	    $(foreach f,$(TOP_BUILD)/6_final_gds.def $(TOP_LYT) $(TOP_GDS_CELLS),-i $(f)) \
 	    -o $(TOP_BUILD)/6_final.gds -- env GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=rata_wge \
-	    -rd in_def=$(TOP_BUILD)/6_final.def -rd in_files="$(TOP_GDS_CELLS)" -rd seal_file= \
+	    -rd in_def=$(TOP_BUILD)/6_final_gds.def -rd in_files="$(TOP_GDS_CELLS)" -rd seal_file= \
 	    -rd out_file=$(TOP_BUILD)/6_final.gds -rd tech_file=$(TOP_LYT) -rd layer_map= \
 	    -r $(FLOW_HOME)/util/def2stream.py
 	@$(STAGE) final_timing $(TOP_BUILD)/6_3_final_timing.stamp \
