@@ -173,7 +173,8 @@ def main():
         # Gather the path: this line and its continuation lines
         text = line
         j = i + 1
-        while j < len(lines) and lines[j].split() and lines[j].split()[0] not in ("NEW", "+", "-") \
+        while j < len(lines) and not text.rstrip().endswith(";") and lines[j].split() \
+                and lines[j].split()[0] not in ("NEW", "+", "-", "END") \
                 and not lines[j].split()[0].startswith(";"):
             text += "\n" + lines[j]
             j += 1

@@ -47,6 +47,33 @@ foreach corner {slow fast} {
 puts "Before the ECO: routed, extracted, test controls held"
 report_corners
 
+# A tighter slew limit at the partitions' inputs, for this stage only
+# A partition's timing view gives its pins no slew limit, and the wire inside
+# from the pin to its first cell slows the edge further: flat timing of the
+# sixth top found 332 ps at the hold buffer behind u_part6's dr_pull (the fifth
+# top: 758 ps behind bc_data[19]), where sign-off's check through the view
+# reads the pin as clean. The ECO's slew step therefore holds the partitions'
+# input pins to this limit.
+# (The SDC's set_max_transition takes no pins, so the stage reads their slews.)
+set partition_pin_slew 250.0
+set partition_inputs [get_pins -of_objects [get_cells u_part*] -filter "direction == input && name != clk"]
+if {[llength $partition_inputs] < 8 * 100} {
+    error "eco: found only [llength $partition_inputs] partition input pins"
+}
+proc slow_partition_pins {} {
+    set slow {}
+    foreach pin $::partition_inputs {
+        set slew [get_property $pin slew_max]
+        if {![string is double -strict $slew]} {
+            error "eco: no slew at [get_full_name $pin] ($slew)"
+        }
+        if {$slew > $::partition_pin_slew} {
+            lappend slow [list [get_full_name $pin] $slew]
+        }
+    }
+    return $slow
+}
+
 # Targets, in ps
 # Setup is repaired to +5 ps and hold to +3 ps. A cell is slowed for hold only
 # where the worst setup path through it keeps 25 ps after the swap's loss.
@@ -201,13 +228,22 @@ for {set round 1} {$round <= 4} {incr round} {
     sta::redirect_string_begin
     report_check_types -max_slew -violators
     set text [sta::redirect_string_end]
-    set drivers {}
+    set pin_names {}
     foreach line [split $text "\n"] {
         if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
-            foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin_name]] \
-                    -filter "direction == output"] {
-                lappend drivers [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getName]
-            }
+            lappend pin_names $pin_name
+        }
+    }
+    set slow_pins [slow_partition_pins]
+    puts "ECO slew round $round: [llength $pin_names] pins over the limit, [llength $slow_pins] partition inputs over $partition_pin_slew ps"
+    foreach item $slow_pins {
+        lappend pin_names [lindex $item 0]
+    }
+    set drivers {}
+    foreach pin_name $pin_names {
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin_name]] \
+                -filter "direction == output"] {
+            lappend drivers [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getName]
         }
     }
     if {[llength $drivers] == 0} {
@@ -217,8 +253,19 @@ for {set round 1} {$round <= 4} {incr round} {
     foreach name [lsort -unique $drivers] {
         set inst [$block findInst $name]
         # A register may drive the pin (a scan chain's long hop to its next flop);
-        # its faster twin keeps its clock pin, and hold is checked below.
+        # its faster twin keeps its clock pin, and hold is checked below. A cell
+        # that drives a clock net is never swapped.
         if {$inst eq "NULL" || [regexp {^ICG} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set drives_clock 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"
+                    && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                set drives_clock 1
+            }
+        }
+        if {$drives_clock} {
             continue
         }
         set index [lsearch $flavours [flavour_of [$inst getMaster]]]
@@ -286,5 +333,6 @@ close $record
 puts "ECO swaps: [dict size $swapped] cells touched; $counts"
 
 puts "After the ECO: routed, extracted, test controls held"
+puts "Partition input pins over $partition_pin_slew ps: [slow_partition_pins]"
 report_corners
 save_stage 5_3_eco.odb

@@ -85,12 +85,12 @@ ABC, KLayout, and Python 3.11 with pytest. The ASAP7 kit must be in
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (about 10 minutes): model tests, case check, encoder proof, `signoff run --only lock,design,bench,coverage,mutants`, partition flow through placement with the floorplan and scan check, top synthesis, and `signoff run --early` on both levels |
+| `make ci` | the test command (about 10 minutes): model tests, tests of the flow's helpers, case check, encoder proof, `signoff run --only lock,design,bench,coverage,mutants`, partition flow through placement with the floorplan and scan check, top synthesis, and `signoff run --early` on both levels |
 | `make part-place` | synthesis, floorplan, grid, scan and placement of `wge_part` into `build/wge_part/` |
 | `make part-final` | the partition on to clock tree, routing, fill, GDS, extracted timing and its views for the top |
 | `make top-place` | the top with eight routed partitions through detailed placement, into `build/rata_wge/` |
-| `make top-final` | the top on to clock tree, global and detailed routing, fill, GDS and extracted timing |
-| `make top-eco` | a timing and slew ECO on the routed top, written beside the chain as `5_3_eco.odb`; its first run did not finish its route (`runs/rata_wge_route_2.rst`) |
+| `make top-eco` | the top on to clock tree, global and detailed routing, and a timing and slew ECO on the routed database that only swaps cells between the R, L and SL flavours, which share one layout |
+| `make top-final` | the top on from the ECO to fill, GDS and extracted timing |
 | `make handoff` | the top's views per corner and the hand-off set in `build/handoff/`: GDS, LEF, Liberty, netlists, SPEF and SDC |
 | `make signoff` | both levels to GDS, `signoff run` on the partition and then the top, then `scripts/own_checks.sh` |
 | `scripts/flat_timing.sh` | flat timing across both levels in `sta` from sign-off's netlists and parasitics, both modes, slow and fast |
