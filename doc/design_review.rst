@@ -26,13 +26,14 @@ run that covers it. A second review of the design added the cases S1 to S3.
        center channel.
      - The top floorplan script's channel and aspect check, and the congestion
        map at global placement and routing. Runs ``rata_wge_route_2`` to
-       ``rata_wge_route_5``: the routed top keeps its channels at 11.856 to
+       ``rata_wge_route_6``: the routed top keeps its channels at 11.856 to
        11.904 um. Run 3 left 227 of overflow after the first global routing
        pass, at the foot of the center channel, not in the north strip; with
-       the broadcast trees planned in the strip, runs 4 and 5 left none. The
-       router's violations after 30 passes in run 5 (134) lie beside the north
-       partitions along the channels and at the strip's lower edge, none in
-       the middle of the north strip.
+       the broadcast trees planned in the strip, runs 4 to 6 left none. The
+       router's violations after 30 passes lay beside the north partitions
+       along the channels and at the strip's lower edge in run 5 (134); in
+       run 6, with the partitions' edge bands open on M5 and M6, 4 remain at
+       two spots at a partition's west edge, none in the north strip.
    * - R2
      - high
      - Chunk 0's 64 X beats arrive back to back, so a partition gets 8 beats in
@@ -75,7 +76,7 @@ run that covers it. A second review of the design added the cases S1 to S3.
        points across its pad.
      - Early grid analysis from the bump map at floorplan, and sign-off ir at
        both levels with the bumps as sources. Runs ``wge_part_signoff_3``
-       (0.259% VDD, 0.241% VSS) and ``rata_wge_route_5`` (1.872% VDD,
+       (0.259% VDD, 0.241% VSS) and ``rata_wge_route_6`` (1.872% VDD,
        1.870% VSS).
    * - R7
      - medium
@@ -103,7 +104,7 @@ run that covers it. A second review of the design added the cases S1 to S3.
      - Bench run ``reset_core`` (a transfer offered in every cycle around the
        assertion), the four-state Icarus run, and gate simulation from random
        starts (sign-off gatesim passes at both levels, runs
-       ``wge_part_signoff_3`` and ``rata_wge_route_5``).
+       ``wge_part_signoff_3`` and ``rata_wge_route_6``).
    * - R10
      - medium
      - Data differing in 16 of 32 bits with the invert line at 1 toggled 17 of

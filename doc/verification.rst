@@ -160,17 +160,20 @@ assertions are therefore armed only at the end of a reset of at least eight
 cycles.
 
 ``scripts/own_checks.sh`` ran as one script on the final databases of run
-``rata_wge_route_5``, started beside that run's top sign-off; its flat
-timing began after the sign-off had finished. Five of its six checks pass.
-The partition's scan shift passes through its 2 chains (2,129 and 2,130
-cycles) and the top's through all 18. The four-state run passes, and the
+``rata_wge_route_6``, started beside that run's top sign-off; its flat
+timing began after the sign-off had finished. All six checks pass. The
+partition's scan shift passes through its 2 chains (2,129 and 2,130 cycles)
+and the top's through all 18. The four-state run passes, and the
 partition's floorplan check reads 52.2%. The SLVT share is 0.17% in the
-partition, 0.15% at the top and 0.17% over the engine. The flat timing
-fails: setup -28.1 ps in ``func`` at the slow corner (hold +1.3 ps at the
-fast corner in both modes, +3.6 ps inside a partition), and 3 pins over the
-slew limit in every mode and corner: ``wire8256/A`` at 1,040 ps, which
-sign-off's electrical check also lists, and the partitions' own hold buffer
-behind the ``bc_data[19]`` pin of ``u_part2`` and ``u_part6`` at 758 ps,
-which sign-off's check cannot see through the partition's timing view.
-``make signoff`` has not run from a clean checkout to the end. Every stage's
+partition, 0.35% at the top and 0.19% over the engine. Flat timing reads
+setup +6.5 ps in ``func`` at the slow corner, the same as sign-off through
+the partition's views, hold +1.6 ps at the fast corner in both modes (+3.7 ps
+inside a partition), and no pin over the slew limit. On the same run's
+first ECO database it had found one: 332.1 ps at the partition's hold buffer
+behind ``u_part6``'s ``dr_pull``, which sign-off's electrical check cannot
+see through the partition's timing view; the top's ECO now holds the
+partitions' inputs to 250 ps. ``make signoff`` has not run from a clean
+checkout to the end in one go; a fresh clone built both levels through the
+top's global routing with the same figures (run ``rata_wge_route_6``).
+Every stage's
 stamp in the build folder matches the committed files.

@@ -22,3 +22,7 @@ rata_wge_route_4,clock tree,1.5,0,7.5,,,4526.6
 rata_wge_route_4,global route,0.2,0,9.9,0,,4611.7
 rata_wge_route_5,global route,0.9,0,9.3,0,,5004.1
 rata_wge_route_5,sign-off (extracted),-6.5,-46.8,1.3,,2,4735.0
+rata_wge_route_6,global route,10.1,0,9.8,0,,5083.6
+rata_wge_route_6,detailed route (extracted),-15.0,-122.5,-1.0,,,4814.5
+rata_wge_route_6,ECO (extracted),6.0,0,1.6,,,4814.5
+rata_wge_route_6,sign-off (extracted),6.5,0,1.6,,2,4814.5
