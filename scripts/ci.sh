@@ -36,8 +36,8 @@ function_job=$!
 step model python3 -m pytest -q model/
 step cases python3 model/gen_cases.py --check
 
-# Check the flow's own helpers
-step helpers python3 -m pytest -q scripts/
+# Check the flow's own scripts
+step scripts python3 -m pytest -q scripts/
 
 # Prove the broadcast encoder
 step formal bash -c "cd formal && sby -f -d ../$out/formal bus_invert.sby"
