@@ -1,5 +1,5 @@
 Top routing 6: partition edge bands opened, a threshold-voltage ECO
-=================================================================
+===================================================================
 
 This run went on from the fifth top's clock tree (``rata_wge_route_5``; the
 clock-tree database and its figures are unchanged), on 8 threads, with three
