@@ -22,7 +22,7 @@
 
 source [file dirname [info script]]/../scripts/session.tcl
 source [file dirname [info script]]/corners.tcl
-open_stage_corners 5_2_detail_route.odb
+open_stage_corners 5_2_route_repair.odb
 file mkdir $build/reports
 set block [ord::get_db_block]
 

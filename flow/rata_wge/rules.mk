@@ -113,14 +113,20 @@ top-route: top-global-route
 	@$(STAGE) detail_route $(TOP_BUILD)/5_2_detail_route.stamp \
 	    $(foreach f,$(TOP_CORNERS) $(TOP_FLOW)/detail_route.tcl $(TOP_BUILD)/5_1_global_route.odb,-i $(f)) \
 	    -o $(TOP_BUILD)/5_2_detail_route.odb -- $(OPENROAD) $(TOP_FLOW)/detail_route.tcl
+	@$(STAGE) route_repair $(TOP_BUILD)/5_2_route_repair.stamp \
+	    $(foreach f,$(TOP_CORNERS) $(TOP_FLOW)/route_repair.tcl $(CURDIR)/flow/scripts/drc_report.tcl \
+	        $(TOP_BUILD)/5_2_detail_route.odb \
+	        $(TOP_BUILD)/reports/5_2_route_drc.rpt,-i $(f)) \
+	    -o $(TOP_BUILD)/5_2_route_repair.odb -- $(OPENROAD) $(TOP_FLOW)/route_repair.tcl
+	@grep -E "^(Violations before|Held|Routing violations)" $(TOP_BUILD)/logs/route_repair.log
 
 # Timing ECO on the extracted routes: threshold-voltage swaps, which leave every wire
 top-eco: top-route
 	@$(STAGE) eco_extract $(TOP_BUILD)/5_3_eco_extract.stamp \
-	    $(foreach f,$(TOP_CORNERS) $(TOP_FLOW)/eco.tcl $(TOP_BUILD)/5_2_detail_route.odb,-i $(f)) \
+	    $(foreach f,$(TOP_CORNERS) $(TOP_FLOW)/eco.tcl $(TOP_BUILD)/5_2_route_repair.odb,-i $(f)) \
 	    -o $(TOP_BUILD)/5_3_eco.spef -- env ECO_EXTRACT=1 $(OPENROAD) $(TOP_FLOW)/eco.tcl
 	@$(STAGE) eco $(TOP_BUILD)/5_3_eco.stamp \
-	    $(foreach f,$(TOP_CORNERS) $(TOP_FLOW)/eco.tcl $(TOP_BUILD)/5_2_detail_route.odb $(TOP_BUILD)/5_3_eco.spef,-i $(f)) \
+	    $(foreach f,$(TOP_CORNERS) $(TOP_FLOW)/eco.tcl $(TOP_BUILD)/5_2_route_repair.odb $(TOP_BUILD)/5_3_eco.spef,-i $(f)) \
 	    -o $(TOP_BUILD)/5_3_eco.odb -- $(OPENROAD) $(TOP_FLOW)/eco.tcl
 	@grep -E "^(ECO|worst slack|Before|After)" $(TOP_BUILD)/logs/eco.log
 
