@@ -55,8 +55,8 @@ for mode in func shift; do
             continue
         fi
         echo "$line"
-        read -r setup hold missing slews < <(echo "$line" |
-            sed -E 's/.*setup (-?[0-9.]+) ps, hold (-?[0-9.]+) ps, .*unannotated nets ([0-9]+), slew violations ([0-9]+).*/\1 \2 \3 \4/')
+        read -r setup hold missing untimed slews < <(echo "$line" |
+            sed -E 's/.*setup (-?[0-9.]+) ps, hold (-?[0-9.]+) ps, .*unannotated nets ([0-9]+), untimed register pins ([0-9]+), slew violations ([0-9]+).*/\1 \2 \3 \4 \5/')
         if [ -z "$slews" ] || ! [[ "$slews" =~ ^[0-9]+$ ]]; then
             echo "flat_timing: unread result line for $mode $corner: $line"
             failed=1
@@ -68,6 +68,10 @@ for mode in func shift; do
         fi
         if [ "$slews" != 0 ]; then
             echo "flat_timing: $mode $corner has $slews pins over the slew limit"
+            failed=1
+        fi
+        if [ "$untimed" != 0 ]; then
+            echo "flat_timing: $mode $corner leaves $untimed register data pins untimed"
             failed=1
         fi
         if [ "$missing" != 0 ]; then

@@ -46,6 +46,65 @@ set register_files [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
 set_timing_derate -early 0.90 -cell_delay $register_files
 set_timing_derate -late 1.10 -cell_delay $register_files
 
+# Hold the scan flip-flops' scan enables at their pins in shift mode
+# The shift SDC holds scan_en at 1 at its port. An ICG cell whose SE is held at 1
+# passes no rising edge in OpenSTA, so every register behind a clock gate then had
+# no timed path: 1,534 scan inputs of the partition alone were unconstrained, and
+# the worst hold among them read 6.3 ps below the rest. sta releases the port
+# here and holds each scan flip-flop's SE pin at 1 instead (the value the port
+# gives it), so that only the clock gates' SE pins, which take scan_en as data,
+# stay free. FLAT_SHIFT_PORT_CASE=1 keeps the SDC's port constant, to show the
+# check on unconstrained register pins below failing.
+set port_case [expr {[info exists ::env(FLAT_SHIFT_PORT_CASE)] && $::env(FLAT_SHIFT_PORT_CASE)}]
+if {$mode eq "shift" && !$port_case} {
+    unset_case_analysis [get_ports scan_en]
+    set held 0
+    set gates 0
+    foreach pin [get_pins -hierarchical */SE] {
+        set cell [get_property [get_cells -of_objects $pin] ref_name]
+        if {[string match SDFH* $cell]} {
+            set_case_analysis 1 $pin
+            incr held
+        } elseif {[string match ICG* $cell]} {
+            incr gates
+        } else {
+            puts "flat_timing: FAILED: SE pin of an unknown cell $cell: [get_full_name $pin]"
+            exit 1
+        }
+    }
+    puts "flat_timing: scan_en held at 1 on $held scan flip-flops, free on $gates clock gates"
+}
+
+# Check that every register's active data pin is timed
+# In shift mode that is each scan flip-flop's SI, in functional mode its D.
+set data_pin [expr {$mode eq "shift" ? "SI" : "D"}]
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints
+set unconstrained [sta::redirect_string_end]
+set untimed 0
+set others 0
+foreach line [split $unconstrained "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [regexp {^Warning: There (is|are) \d+ unconstrained endpoints?\.$} $name]} {
+        continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" && [get_ports -quiet $name] eq ""} {
+        puts "flat_timing: FAILED: unread line in the unconstrained endpoints: $line"
+        exit 1
+    }
+    if {$pin ne "" && [get_property $pin lib_pin_name] eq $data_pin
+            && [string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        incr untimed
+        if {$untimed <= 10} {
+            puts "flat_timing: untimed register pin $name"
+        }
+    } else {
+        incr others
+    }
+}
+puts "flat_timing: untimed register $data_pin pins $untimed, other unconstrained endpoints $others"
+
 # Check that every net has parasitics
 # sta counts the drivers whose nets have no parasitics, and lists them.
 sta::redirect_string_begin
@@ -145,7 +204,7 @@ foreach line [split $slew_report "\n"] {
         exit 1
     }
 }
-puts [format "flat_timing: %s %s setup %.1f ps, hold %.1f ps, hold inside a partition %s ps, unannotated nets %d, slew violations %d%s" \
+puts [format "flat_timing: %s %s setup %.1f ps, hold %.1f ps, hold inside a partition %s ps, unannotated nets %d, untimed register pins %d, slew violations %d%s" \
     $mode $corner [expr {$setup * 1e12}] [expr {$hold * 1e12}] \
-    [expr {$inside eq "" ? "none" : [format %.1f [expr {$inside}]]}] $missing $slews \
+    [expr {$inside eq "" ? "none" : [format %.1f [expr {$inside}]]}] $missing $untimed $slews \
     [expr {$slews ? " (worst [lindex $worst_slew 0] ps at [lindex $worst_slew 1])" : ""}]]
