@@ -32,8 +32,11 @@ run that covers it. A second review of the design added the cases S1 to S3.
        the broadcast trees planned in the strip, runs 4 to 6 left none. The
        router's violations after 30 passes lay beside the north partitions
        along the channels and at the strip's lower edge in run 5 (134); in
-       run 6, with the partitions' edge bands open on M5 and M6, 4 remain at
-       two spots at a partition's west edge, none in the north strip.
+       run 6, with the partitions' edge bands open on M5 and M6, 4 remained at
+       two spots at a partition's west edge, none in the north strip, and the
+       route repair stage rerouted their two nets with every other wire held
+       (run ``rata_wge_repair_1``: 0 violations, sign-off routing, lvs and drc
+       pass).
    * - R2
      - high
      - Chunk 0's 64 X beats arrive back to back, so a partition gets 8 beats in
@@ -76,7 +79,7 @@ run that covers it. A second review of the design added the cases S1 to S3.
        points across its pad.
      - Early grid analysis from the bump map at floorplan, and sign-off ir at
        both levels with the bumps as sources. Runs ``wge_part_signoff_3``
-       (0.259% VDD, 0.241% VSS) and ``rata_wge_route_6`` (1.872% VDD,
+       (0.259% VDD, 0.241% VSS) and ``rata_wge_repair_1`` (1.872% VDD,
        1.870% VSS).
    * - R7
      - medium
@@ -104,7 +107,7 @@ run that covers it. A second review of the design added the cases S1 to S3.
      - Bench run ``reset_core`` (a transfer offered in every cycle around the
        assertion), the four-state Icarus run, and gate simulation from random
        starts (sign-off gatesim passes at both levels, runs
-       ``wge_part_signoff_3`` and ``rata_wge_route_6``).
+       ``wge_part_signoff_3`` and ``rata_wge_repair_1``).
    * - R10
      - medium
      - Data differing in 16 of 32 bits with the invert line at 1 toggled 17 of

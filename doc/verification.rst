@@ -102,10 +102,17 @@ script                           check
                                  session each: setup, hold, hold inside a
                                  partition, every net that has loads
                                  annotated (tie cells and unloaded drivers
-                                 are counted apart), and every pin against
+                                 are counted apart), every register's active
+                                 data pin timed (``SI`` in ``shift``, ``D``
+                                 in ``func``), and every pin against
                                  its cell library's slew limit, the
                                  partitions' own cells behind their pins
-                                 included
+                                 included. In ``shift`` it holds each scan
+                                 flip-flop's ``SE`` pin at 1 in place of the
+                                 ``scan_en`` port: with the port held,
+                                 OpenSTA passes no rising edge through a
+                                 clock gate whose ``SE`` is 1, and the
+                                 registers behind the gates go untimed
 ``scripts/own_checks.sh``        runs all of the above on the final layouts,
                                  with the 18 chains of the top
 ===============================  ===============================================
@@ -125,7 +132,10 @@ below the measured share, and ``check_floorplan.tcl`` on databases with a
 macro turned R90, a pin on the north edge, a wire on M7, a cut chain, a
 shrunk core, and 1,200 extra buffers in the final partition (57.0% against
 53%), and ``flat_timing.sh`` with every tenth net cut from the partition's
-SPEF of both corners (23,728 nets without parasitics). Its slew check failed
+SPEF of both corners (23,728 nets without parasitics), and with the shift
+SDC's ``scan_en`` constant kept at the port (``FLAT_SHIFT_PORT_CASE=1``):
+14,576 of the 39,023 scan inputs untimed in ``shift`` at both corners, on
+the final databases of run ``rata_wge_repair_1``. Its slew check failed
 on the third top's sign-off outputs (``func``, slow corner), on the same 4
 pins that sign-off's electrical check had listed (worst ``wire9768/A`` at
 710.33 ps). The partition's

@@ -26,3 +26,6 @@ rata_wge_route_6,global route,10.1,0,9.8,0,,5083.6
 rata_wge_route_6,detailed route (extracted),-15.0,-122.5,-1.0,,,4814.5
 rata_wge_route_6,ECO (extracted),6.0,0,1.6,,,4814.5
 rata_wge_route_6,sign-off (extracted),6.5,0,1.6,,2,4814.5
+rata_wge_repair_1,route repair,,,,,,
+rata_wge_repair_1,ECO (extracted),6.0,0,1.6,,,4814.5
+rata_wge_repair_1,sign-off (extracted),6.5,0,1.6,,0,4814.5

@@ -11,10 +11,10 @@ rata_wge,hold_slack_ns,0.00164
 rata_wge,max_delays_ns,11.111
 rata_wge,period_ns,1.111
 rata_wge,power_mw,427.559
-rata_wge,setup_slack_ns,0.006507
+rata_wge,setup_slack_ns,0.00647
 rata_wge,synth_cells,21854
 rata_wge,timed_endpoints,23104
-rata_wge,wire_length_um,516948
+rata_wge,wire_length_um,516947
 wge_part,bench_cycles_per_block,2054
 wge_part,bench_cycles_per_block_padded,2056
 wge_part,bench_cycles_per_block_short,2068

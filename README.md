@@ -26,19 +26,19 @@ run column names the record in `runs/` that made the figure.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock | 900 MHz (1.111 ns) | partition signed off: setup +23.2 ps, hold +5.6 ps; top in sign-off's timing through the partition's views: setup +6.5 ps, hold +1.6 ps (func and shift, every corner); flat across both levels: setup +6.5 ps (func SS), hold +1.6 ps (func and shift FF), no slew violation | `wge_part_signoff_3`, `rata_wge_route_6` |
+| clock | 900 MHz (1.111 ns) | partition signed off: setup +23.2 ps, hold +5.6 ps; top in sign-off's timing through the partition's views: setup +6.5 ps, hold +1.6 ps (func and shift, every corner); flat across both levels: setup +6.5 ps (func SS), hold +1.6 ps (func and shift FF, every register's data pin timed), no slew violation | `wge_part_signoff_3`, `rata_wge_repair_1` |
 | throughput, sustained run | 1,100 cycles per block at depth 4 | 2,054 at depth 2 (a block is 2,048 cycles by construction); 1,030 at depth 4 | bench `workload` (RTL) |
 | partition utilization | 53% | 52.2% on the final database (flow's final report, fill left out) | `wge_part_signoff_3` |
 | top outline | about 2:1, channels at most 12 um | 559.656 x 279.450 um (2.003:1), channels 11.856 to 11.904 um | `rata_wge_place_2` |
 | partition outline | fixed at RTL freeze | die 130.464 x 87.480 um (11,413 um2), core 128.736 x 85.320 um (10,984 um2) | `wge_part_route_2` |
-| IR drop at 1.25 x peak, each rail | 3% (2.1% top, 0.3% partition) | partition 0.259% VDD / 0.241% VSS at its workload power (sign-off ir, fed at its pins); top 1.872% VDD / 1.870% VSS (sign-off ir, fed at the bumps, 427.6 mW at TT) | `wge_part_signoff_3`, `rata_wge_route_6` |
-| SLVT share | under 32% of cells | 0.17% partition, 0.35% top, 0.19% over the engine | `scripts/own_checks.sh` on the final databases of `rata_wge_route_6` |
-| cells | about 215,000 placed | 267,591 (8 x 29,480 partition cells and 31,751 top cells, routed) | `sizing`, `wge_part_signoff_3`, `rata_wge_route_6` |
-| routing layers | M1 to M6 partition, M1 to M7 top | partition routed on M1 to M6, 0 violations; top routed on M2 to M7, 4 violations at two spots left after 30 router passes | `wge_part_signoff_3`, `rata_wge_route_6` |
-| scan | 2 chains a partition, 18 at the top | partition: 2,129 and 2,130 flops shift; top: all 18 chains traced and shifted on the final database, with the partition's final netlist in each instance | `scripts/own_checks.sh` on the final databases of `rata_wge_route_6` |
+| IR drop at 1.25 x peak, each rail | 3% (2.1% top, 0.3% partition) | partition 0.259% VDD / 0.241% VSS at its workload power (sign-off ir, fed at its pins); top 1.872% VDD / 1.870% VSS (sign-off ir, fed at the bumps, 427.6 mW at TT) | `wge_part_signoff_3`, `rata_wge_repair_1` |
+| SLVT share | under 32% of cells | 0.17% partition, 0.35% top, 0.19% over the engine | `scripts/own_checks.sh` on the final databases of `rata_wge_repair_1` |
+| cells | about 215,000 placed | 267,591 (8 x 29,480 partition cells and 31,751 top cells, routed) | `sizing`, `wge_part_signoff_3`, `rata_wge_repair_1` |
+| routing layers | M1 to M6 partition, M1 to M7 top | partition routed on M1 to M6, 0 violations; top routed on M2 to M7, 0 violations (the router left 4 at two spots after 30 passes, and the route repair rerouted their two nets) | `wge_part_signoff_3`, `rata_wge_route_6`, `rata_wge_repair_1` |
+| scan | 2 chains a partition, 18 at the top | partition: 2,129 and 2,130 flops shift; top: all 18 chains traced and shifted on the final database, with the partition's final netlist in each instance | `scripts/own_checks.sh` on the final databases of `rata_wge_repair_1` |
 | bench, coverage, mutants | all pass | 12 of 12 runs pass; 99.3% lines, 99.3% branches; mutants 93.3% and 90% | `wge_part_signoff_3` |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS (27 checks, lock compared) on a clean build of the committed flow at the frozen outline | `wge_part_signoff_3` |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN (25 passed, every miss listed as open): the router's 4 violations at two spots (routing), 1 short (lvs) and 2 markers (drc) from one of them, and the locked throughput bound for depth 4 (goals); slack (setup +6.5 ps, hold +1.6 ps), electrical, ir, power, clocks, crossings, structure, equiv, rtl, gatesim and 15 more pass | `rata_wge_route_6` |
+| top sign-off | SIGNOFF PASS | not signed off: routing (0 violations, shorts and opens), lvs (0 shorts, 0 opens) and drc (0 violations) pass every item, and failed that run only on the pending rows of the sixth top, now removed; goals stays open on the locked throughput bound for depth 4; slack (setup +6.5 ps, hold +1.6 ps), electrical, ir, power, clocks, crossings, structure, equiv, rtl, gatesim and 15 more pass | `rata_wge_repair_1` |
 
 Figures that involve the register files and SRAMs rest on their
 typical-only abstract views and are estimates.
@@ -47,14 +47,15 @@ The design is not signed off. The partition `wge_part` is signed off: a
 clean build of the committed flow at the frozen outline gives SIGNOFF PASS
 (`runs/wge_part_signoff_3.rst`), and the top is built from that partition.
 Every stage of both levels in the build folder matches the committed files.
-The top's latest whole sign-off run (`runs/rata_wge_route_6.rst`) meets
+The top's latest whole sign-off run (`runs/rata_wge_repair_1.rst`) meets
 timing in both modes at every corner (setup +6.5 ps, hold +1.6 ps) and the
 slew limit, after an ECO on the routed database that only swaps cells
-between ASAP7's R, L and SL flavours, which share one layout. Four checks
-stay open: the router left 4 violations at two spots beside a partition's
-edge (routing), one of which is a short to a partition's VDD strap (lvs) and
-2 drc markers; and the locked throughput bound is the figure for lane depth
-4 (goals, below). Each miss stands in `signoff/pending` with its figure.
+between ASAP7's R, L and SL flavours, which share one layout. The router
+left 4 violations at two spots beside partitions' edges; a repair stage
+rerouted their two nets with every other wire held, and routing, lvs and drc
+then pass every item. The one miss that stays is the locked throughput
+bound, which is the figure for lane depth 4 (goals, below); it stands in
+`signoff/pending` with its figure.
 `make signoff` has not run from a clean checkout to the end in one go: a
 fresh clone built both levels through the top's global routing, with the
 partition's databases byte for byte and the top's stage figures the same as
@@ -91,7 +92,7 @@ ABC, KLayout, and Python 3.11 with pytest. The ASAP7 kit must be in
 | `make part-place` | synthesis, floorplan, grid, scan and placement of `wge_part` into `build/wge_part/` |
 | `make part-final` | the partition on to clock tree, routing, fill, GDS, extracted timing and its views for the top |
 | `make top-place` | the top with eight routed partitions through detailed placement, into `build/rata_wge/` |
-| `make top-eco` | the top on to clock tree, global and detailed routing, and a timing and slew ECO on the routed database that only swaps cells between the R, L and SL flavours, which share one layout |
+| `make top-eco` | the top on to clock tree, global and detailed routing, a repair that reroutes only the nets the router left with violations (every other wire held), and a timing and slew ECO on the routed database that only swaps cells between the R, L and SL flavours, which share one layout |
 | `make top-final` | the top on from the ECO to fill, GDS and extracted timing |
 | `make handoff` | the top's views per corner and the hand-off set in `build/handoff/`: GDS, LEF, Liberty, netlists, SPEF and SDC |
 | `make signoff` | both levels to GDS, `signoff run` on the partition and then the top, then `scripts/own_checks.sh` |
