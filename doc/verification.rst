@@ -170,20 +170,20 @@ assertions are therefore armed only at the end of a reset of at least eight
 cycles.
 
 ``scripts/own_checks.sh`` ran as one script on the final databases of run
-``rata_wge_route_6``, started beside that run's top sign-off; its flat
-timing began after the sign-off had finished. All six checks pass. The
-partition's scan shift passes through its 2 chains (2,129 and 2,130 cycles)
-and the top's through all 18. The four-state run passes, and the
+``rata_wge_repair_1``, after that run's top sign-off. All six checks pass.
+The partition's scan shift passes through its 2 chains (2,129 and 2,130
+cycles) and the top's through all 18. The four-state run passes, and the
 partition's floorplan check reads 52.2%. The SLVT share is 0.17% in the
 partition, 0.35% at the top and 0.19% over the engine. Flat timing reads
 setup +6.5 ps in ``func`` at the slow corner, the same as sign-off through
 the partition's views, hold +1.6 ps at the fast corner in both modes (+3.7 ps
-inside a partition), and no pin over the slew limit. On the same run's
-first ECO database it had found one: 332.1 ps at the partition's hold buffer
-behind ``u_part6``'s ``dr_pull``, which sign-off's electrical check cannot
-see through the partition's timing view; the top's ECO now holds the
-partitions' inputs to 250 ps. ``make signoff`` has not run from a clean
-checkout to the end in one go; a fresh clone built both levels through the
-top's global routing with the same figures (run ``rata_wge_route_6``).
-Every stage's
+inside a partition), no untimed register pin and no pin over the slew limit.
+Before its ``shift`` sessions held the scan flip-flops' ``SE`` pins in place
+of the ``scan_en`` port, they had left 14,576 scan inputs behind clock gates
+untimed; the earlier runs' flat ``shift`` figures lack those registers. On
+run ``rata_wge_route_6``'s first ECO database flat timing had found one pin
+over the slew limit: 332.1 ps at the partition's hold buffer behind
+``u_part6``'s ``dr_pull``, which sign-off's electrical check cannot see
+through the partition's timing view; the top's ECO now holds the
+partitions' inputs to 250 ps. Every stage's
 stamp in the build folder matches the committed files.

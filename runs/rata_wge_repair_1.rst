@@ -99,6 +99,16 @@ power (TT)             427.6 mW                          427.6 mW
 wire length            516,947 um, 415,330 vias          516,948 um
 =====================  ================================  ==============================
 
+A second whole run, ``signoff run signoff/rata_wge.toml -j 3 --out ...`` in
+a folder of its own, on the same database with the rows removed (1 h 41 min
+at 3 jobs, drc alone 6,053 s) ended::
+
+    SIGNOFF OPEN rata_wge (not signed off): 29 passed; open: goals;
+    not applicable: frozen, antenna, rebuilt, faults
+
+with routing, lvs and drc passing and the recorded figures compared
+(record, 18 of 18).
+
 Own checks
 ----------
 
