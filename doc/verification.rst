@@ -165,6 +165,19 @@ and no test at the ports can reach them:
   formal proof of the toggle bound catches it; the testbench cannot see the
   bus.
 
+The top's clock-tree stage does not repeat run to run: four runs of it on
+one placed database at 8 threads gave three different databases, differing
+only after its last ``optimize_mirroring`` (13,286 or 13,287 cells
+mirrored), while three runs without that step gave one. A rebuild from a
+clean checkout therefore routes a different top from the clock tree on (run
+``clean_build_1``); every stage before it, and the whole partition, repeat
+byte for byte. On that second top sign-off read setup +6.3 ps through the
+partition's timing views, but flat timing read -9.6 ps (``func``, slow
+corner) from ``u_broadcast.bc_data[0]`` into ``u_part6/bc_data_q[0]``,
+through the partition's input and hold buffers: the own checks failed
+there. The top's ECO times through the views and does not see such a path;
+why the view reads the pin 16 ps more kindly is not traced.
+
 Gate simulation and the bench's reset runs start from random states. RTL
 assertions are therefore armed only at the end of a reset of at least eight
 cycles.

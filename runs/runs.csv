@@ -29,3 +29,6 @@ rata_wge_route_6,sign-off (extracted),6.5,0,1.6,,2,4814.5
 rata_wge_repair_1,route repair,,,,,,
 rata_wge_repair_1,ECO (extracted),6.0,0,1.6,,,4814.5
 rata_wge_repair_1,sign-off (extracted),6.5,0,1.6,,0,4814.5
+clean_build_1,global route,7.9,0,9.9,,,5081.3
+clean_build_1,ECO (extracted),6.3,0,3.8,,,4812.2
+clean_build_1,sign-off (extracted),6.3,0,3.8,,0,4812.2

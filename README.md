@@ -56,12 +56,23 @@ rerouted their two nets with every other wire held, and routing, lvs and drc
 then pass every item. The one miss that stays is the locked throughput
 bound, which is the figure for lane depth 4 (goals, below); it stands in
 `signoff/pending` with its figure.
-`make signoff` has not run from a clean checkout to the end in one go: a
-fresh clone built both levels through the top's global routing, with the
-partition's databases byte for byte and the top's stage figures the same as
-in the working build (`runs/rata_wge_route_6.rst`),
-and the top's detailed routing, ECO, GDS and sign-off ran in the working
-build only.
+`make THREADS=8 signoff` ran in a fresh clone with an empty build folder
+(`runs/clean_build_1.rst`): it built both levels from the RTL to GDS and the
+hand-off views in 2 h 40 min, and, after the clone was updated to the
+commit that added the route repair (the stamps rerunning only that stage
+and the ones after it), gave SIGNOFF PASS on the partition and SIGNOFF OPEN
+on the top with goals as its only open check; of the own checks 5 passed
+and flat timing failed. The partition came out byte for byte as in the
+working build. The top did not: its clock-tree stage does not repeat run to
+run (the last mirroring pass of its detailed placement), so the clone routed
+a second top. Sign-off through the partition's views read setup +6.3 ps and
+hold +3.8 ps on it, but flat timing across both levels found setup -9.6 ps
+(func, slow corner) on a broadcast path into `u_part6` through the
+partition's input and hold buffers, which the views read 16 ps more kindly
+and the top's ECO therefore did not mend. The working build's top meets
+flat timing (+6.5 ps). Until the clock-tree stage repeats and the ECO times
+paths into the partitions flat, a rebuild may give a top that misses the
+flat setup check.
 
 **RTL freeze.** The RTL is frozen at commit `750ca2f` ("Free a drain slot one
 cycle after it leaves"). A later RTL change needs a reason from a report, a
@@ -98,6 +109,7 @@ ABC, KLayout, and Python 3.11 with pytest. The ASAP7 kit must be in
 | `make signoff` | both levels to GDS, `signoff run` on the partition and then the top, then `scripts/own_checks.sh` |
 | `scripts/flat_timing.sh` | flat timing across both levels in `sta` from sign-off's netlists and parasitics, both modes, slow and fast |
 | `scripts/draw_layout.sh` | a small picture of a database, with a global-routing congestion report on top |
+| `scripts/draw_window.py` | a picture of a small window of a GDS on M6, V6 and M7, with one box marked (run with a Python that has the klayout module) |
 | `make top-ir-placed` | the top's static IR estimate from the bump map on the placed database |
 | `scripts/xcheck.sh` | four-state Icarus run: no control output is unknown after reset |
 | `scripts/scan_shift.sh` | shifts patterns through every scan chain of a stitched netlist |
