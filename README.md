@@ -37,7 +37,7 @@ run column names the record in `runs/` that made the figure.
 | routing layers | M1 to M6 partition, M1 to M7 top | partition routed on M1 to M6, 0 violations; top routed on M2 to M7, 0 violations (the router left 4 at two spots after 30 passes, and the route repair rerouted their two nets) | `wge_part_signoff_3`, `rata_wge_route_6`, `rata_wge_repair_1` |
 | scan | 2 chains a partition, 18 at the top | partition: 2,129 and 2,130 flops shift; top: all 18 chains traced and shifted on the final database, with the partition's final netlist in each instance | `scripts/own_checks.sh` on the final databases of `rata_wge_repair_1` |
 | bench, coverage, mutants | all pass | 12 of 12 runs pass; 99.3% lines, 99.3% branches; mutants 93.3% and 90% | `wge_part_signoff_3` |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS (27 checks, lock compared) on a clean build of the committed flow at the frozen outline | `wge_part_signoff_3` |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS (27 checks, lock compared) on a clean build of the committed flow at the frozen outline; again from `make signoff` in a fresh clone (28 passed, lock compared) | `wge_part_signoff_3`, `clean_build_1` |
 | top sign-off | SIGNOFF PASS | SIGNOFF OPEN (29 passed; open: goals, the locked throughput bound for depth 4): routing (0 violations, shorts and opens), lvs (0 shorts, 0 opens), drc (0 violations), slack (setup +6.5 ps, hold +1.6 ps), electrical, ir, power, clocks, crossings, structure, equiv, rtl, gatesim and 16 more pass | `rata_wge_repair_1` |
 
 Figures that involve the register files and SRAMs rest on their
