@@ -152,7 +152,14 @@ estimate_parasitics -global_routing
 report_corners
 
 # Repair slew and capacitance
-repair_design -max_wire_length $max_wire_length -verbose
+# Slew is repaired to 62% of the limit: the estimate on global routes reads long
+# nets' edges short of what extraction gives. On the seventh top, sign-off's
+# fast-corner slews were up to 1.49 times this stage's estimate of the same pins
+# (net7495, 112 loads: 226 ps here, 336 ps at sign-off against 320), and every pin
+# over 280 ps at sign-off read at least 200 ps here. A margin of 38% (198 ps)
+# covers them; on that top's routes it would have repaired about 40 nets.
+set slew_margin 38
+repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -verbose
 global_route -start_incremental
 pad_clock_gates
 detailed_placement
@@ -177,7 +184,7 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build/r
 # first repair had placed, on nets that then detoured round the foot of the center
 # channel.
 estimate_parasitics -global_routing
-repair_design -max_wire_length $max_wire_length -verbose
+repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -verbose
 global_route -start_incremental
 pad_clock_gates
 detailed_placement
@@ -187,10 +194,22 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build/r
 # On the fifth top the incremental routes after the second repair sent the input
 # of the repeater wire8256 round a 547 um detour (1,038 ps at its pin).
 estimate_parasitics -global_routing
-set slew_violations [sta::max_slew_violation_count]
-puts "Slew violations after the second repair: $slew_violations"
+# (input pins over the margin, not only over the limit, taken as the cells'
+# max_transition of 320 ps at both corners)
+set slew_violations 0
+set slew_target [expr {(1 - $slew_margin / 100.0) * 320}]
+foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input"} {
+        continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $slew_target} {
+        incr slew_violations
+    }
+}
+puts "Pins over the slew margin after the second repair: $slew_violations"
 if {$slew_violations > 0} {
-    repair_design -max_wire_length $max_wire_length -verbose
+    repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -verbose
     global_route -start_incremental
     pad_clock_gates
     detailed_placement
