@@ -90,7 +90,8 @@ part-check: part-place
 
 
 # Views of the placed partition, for CI's top synthesis
-PART_PLACED_VIEWS := $(PART_SESSION) $(PART_FLOW)/views.tcl $(CURDIR)/flow/scripts/derate_checks.tcl $(PART_BUILD)/3_3_detail_place.odb
+PART_PLACED_VIEWS := $(PART_SESSION) $(PART_FLOW)/views.tcl $(CURDIR)/flow/scripts/derate_checks.tcl $(CURDIR)/flow/scripts/min_arcs.tcl \
+                     $(PART_BUILD)/3_3_detail_place.odb
 
 .PHONY: part-views-placed
 part-views-placed: part-place
@@ -124,7 +125,8 @@ part-route: part-global-route
 # folder, so the technology file is written for build/wge_part.
 PART_GDS_CELLS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 PART_LYT := $(PART_BUILD)/objects/klayout.lyt
-PART_VIEW_INPUTS := $(PART_SESSION) $(PART_FLOW)/views.tcl $(CURDIR)/flow/scripts/derate_checks.tcl $(PART_BUILD)/6_final.odb $(PART_BUILD)/6_final.spef
+PART_VIEW_INPUTS := $(PART_SESSION) $(PART_FLOW)/views.tcl $(CURDIR)/flow/scripts/derate_checks.tcl $(CURDIR)/flow/scripts/min_arcs.tcl \
+                    $(PART_BUILD)/6_final.odb $(PART_BUILD)/6_final.spef
 
 part-final: part-route
 	@$(STAGE) fill $(PART_BUILD)/6_1_fill.stamp \
@@ -147,11 +149,13 @@ part-final: part-route
 	    $(OPENROAD) $(PART_FLOW)/final_timing.tcl
 	@grep -E "^(Cells|worst slack|tns)" $(PART_BUILD)/reports/6_final_timing.rpt
 	@$(STAGE) views_slow $(PART_BUILD)/views/slow.stamp $(foreach f,$(PART_VIEW_INPUTS),-i $(f)) \
-	    -o $(PART_BUILD)/views/wge_part_slow.lib -o $(PART_BUILD)/views/wge_part.lef -- \
-	    env VIEW_CORNER=slow $(OPENROAD) $(PART_FLOW)/views.tcl
+	    -o $(PART_BUILD)/views/wge_part_slow.lib -o $(PART_BUILD)/views/wge_part_slow_min.lib \
+	    -o $(PART_BUILD)/views/wge_part.lef -- env VIEW_CORNER=slow $(OPENROAD) $(PART_FLOW)/views.tcl
 	@$(STAGE) views_fast $(PART_BUILD)/views/fast.stamp $(foreach f,$(PART_VIEW_INPUTS),-i $(f)) \
-	    -o $(PART_BUILD)/views/wge_part_fast.lib -- env VIEW_CORNER=fast $(OPENROAD) $(PART_FLOW)/views.tcl
+	    -o $(PART_BUILD)/views/wge_part_fast.lib -o $(PART_BUILD)/views/wge_part_fast_min.lib -- \
+	    env VIEW_CORNER=fast $(OPENROAD) $(PART_FLOW)/views.tcl
 	@$(STAGE) views_typical $(PART_BUILD)/views/typical.stamp $(foreach f,$(PART_VIEW_INPUTS),-i $(f)) \
-	    -o $(PART_BUILD)/views/wge_part_typical.lib -- env VIEW_CORNER=typical $(OPENROAD) $(PART_FLOW)/views.tcl
+	    -o $(PART_BUILD)/views/wge_part_typical.lib -o $(PART_BUILD)/views/wge_part_typical_min.lib -- \
+	    env VIEW_CORNER=typical $(OPENROAD) $(PART_FLOW)/views.tcl
 
 -include flow/rata_wge/rules.mk

@@ -84,7 +84,9 @@ view           file
 GDS            ``rata_wge.gds`` (the partition's GDS in its eight instances)
 LEF            ``rata_wge.lef``, the top's abstract
 Liberty        ``lib/rata_wge_slow.lib``, ``_typical`` and ``_fast``, each
-               written in a session of its own with one corner loaded
+               written in a session of its own with one corner loaded, and
+               their early copies ``lib/rata_wge_slow_min.lib``,
+               ``_typical_min`` and ``_fast_min`` for hold
 netlist        ``netlist/rata_wge.v`` and ``netlist/wge_part.v``
 SPEF           ``spef/rata_wge.spef`` and ``spef/wge_part.spef``
 SDC            ``sdc/rata_wge_func.sdc`` and ``sdc/rata_wge_shift.sdc``
@@ -109,7 +111,21 @@ conditions in mind:
   them as to any cell. Do not derate the views' checks again.
 * ``rst_n`` and ``presetn`` keep the model's check values: their bound in the
   SDC is a ``set_max_delay`` that ignores clock latency.
+* The model times each clock-to-output arc late. The cells' Liberty gives
+  their inputs a smaller capacitance for early analysis, so the same path is
+  faster early, by up to 14 ps at the partition's outputs (slow corner). Each
+  ``_min`` copy holds the same checks and output transitions, with every
+  clock-to-output delay table shifted by the early less the late arrival of
+  that output and edge, timed in the same session at the SDC's 4 fF load
+  (``flow/scripts/min_arcs.tcl``). Read it for the min analysis, after the
+  late view and before any timing, e.g. ``read_liberty -corner slow -min
+  rata_wge_slow_min.lib``. A tool that takes one view a corner times hold
+  from the block's outputs up to that much too kindly.
 
 The partition's own views, which the top's flow reads, are written the same
 way, at the slews that the top's tree and wires give its pins (clock 125 ps
-slow, 100 ps fast; data 100 and 85 ps for setup, 0 ps for hold).
+slow, 100 ps fast; data 100 and 85 ps for setup, 0 ps for hold). The top's
+final timing report and its views read the partition's early copies for the
+min analysis. Its placement, tree, routing and ECO stages read the late views
+only, so their hold repair sees paths out of the partitions up to 14 ps kindly;
+flat timing across the hierarchy (``make signoff``) judges those paths.

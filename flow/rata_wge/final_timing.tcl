@@ -4,6 +4,14 @@ source [file dirname [info script]]/../scripts/session.tcl
 source [file dirname [info script]]/corners.tcl
 open_stage_corners 6_final.odb
 
+# Time hold from the partitions' outputs early
+# The partition's views time its clock-to-output arcs late; its early views
+# (min_arcs.tcl) serve the min analysis. They are read before any timing.
+foreach corner {slow fast} {
+    read_liberty -corner $corner -min [string map [list wge_part_slow.lib wge_part_${corner}_min.lib] \
+        [lsearch -inline $::platform(ADDITIONAL_LIBS) *wge_part_slow.lib]]
+}
+
 # Extract parasitics
 # ASAP7 has one set of extraction rules, which serves both corners.
 define_process_corner -ext_model_index 0 X
@@ -16,7 +24,7 @@ foreach corner {slow fast} {
 # Write the report
 file mkdir $build/reports
 sta::redirect_file_begin $build/reports/6_final_timing.rpt
-puts "Routed, extracted parasitics, propagated clocks, slow and fast corners"
+puts "Routed, extracted parasitics, propagated clocks, slow and fast corners, the partitions' early views for hold"
 set square [expr {double([[ord::get_db_block] getDbUnitsPerMicron]) ** 2}]
 set cells 0
 set cell_area 0.0

@@ -13,6 +13,8 @@ TOP_RTL := $(sort $(wildcard $(RTL_DIR)/top/*.v)) $(sort $(wildcard $(RTL_DIR)/c
 PART_LEF ?= $(PART_BUILD)/views/wge_part.lef
 PART_LIB ?= $(PART_BUILD)/views/wge_part_slow.lib
 PART_VIEWS := $(PART_LEF) $(PART_LIB) $(subst _slow.lib,_fast.lib,$(PART_LIB))
+# The partition's early views (for hold), read by the top's final timing and views only
+PART_EARLY_VIEWS := $(subst _slow.lib,_slow_min.lib,$(PART_LIB)) $(subst _slow.lib,_fast_min.lib,$(PART_LIB))
 
 TOP_SESSION := $(TOP_FLOW)/settings.tcl $(CURDIR)/flow/scripts/session.tcl $(TOP_SDC) \
                $(TOP_BUILD)/1_synth.platform.tcl $(PART_VIEWS)
@@ -160,27 +162,31 @@ top-final: top-eco
 	    -rd out_file=$(TOP_BUILD)/6_final.gds -rd tech_file=$(TOP_LYT) -rd layer_map= \
 	    -r $(FLOW_HOME)/util/def2stream.py
 	@$(STAGE) final_timing $(TOP_BUILD)/6_3_final_timing.stamp \
-	    $(foreach f,$(TOP_CORNERS) $(TOP_FLOW)/final_timing.tcl $(TOP_BUILD)/6_final.odb,-i $(f)) \
+	    $(foreach f,$(TOP_CORNERS) $(PART_EARLY_VIEWS) $(TOP_FLOW)/final_timing.tcl $(TOP_BUILD)/6_final.odb,-i $(f)) \
 	    -o $(TOP_BUILD)/6_final.spef -o $(TOP_BUILD)/reports/6_final_timing.rpt -- \
 	    $(OPENROAD) $(TOP_FLOW)/final_timing.tcl
 	@grep -E "^(Cells|worst slack|tns)" $(TOP_BUILD)/reports/6_final_timing.rpt
 
 # Hand-off views
 # Each corner's Liberty is written in a session of its own.
-TOP_VIEW_INPUTS := $(TOP_CORNERS) $(TOP_FLOW)/views.tcl $(CURDIR)/flow/scripts/derate_checks.tcl $(CURDIR)/constraints/rata_wge_shift.sdc \
-                   $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef $(PART_BUILD)/views/wge_part_typical.lib
+TOP_VIEW_INPUTS := $(TOP_CORNERS) $(TOP_FLOW)/views.tcl $(CURDIR)/flow/scripts/derate_checks.tcl \
+                   $(CURDIR)/flow/scripts/min_arcs.tcl $(CURDIR)/constraints/rata_wge_shift.sdc \
+                   $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef $(PART_EARLY_VIEWS) \
+                   $(PART_BUILD)/views/wge_part_typical.lib $(PART_BUILD)/views/wge_part_typical_min.lib
 HANDOFF := $(CURDIR)/build/handoff
 
 .PHONY: top-views handoff
 
 top-views: top-final
 	@$(STAGE) views_slow $(TOP_BUILD)/views/slow.stamp $(foreach f,$(TOP_VIEW_INPUTS),-i $(f)) \
-	    -o $(TOP_BUILD)/views/rata_wge_slow.lib -o $(TOP_BUILD)/views/rata_wge.lef -- \
-	    env VIEW_CORNER=slow $(OPENROAD) $(TOP_FLOW)/views.tcl
+	    -o $(TOP_BUILD)/views/rata_wge_slow.lib -o $(TOP_BUILD)/views/rata_wge_slow_min.lib \
+	    -o $(TOP_BUILD)/views/rata_wge.lef -- env VIEW_CORNER=slow $(OPENROAD) $(TOP_FLOW)/views.tcl
 	@$(STAGE) views_fast $(TOP_BUILD)/views/fast.stamp $(foreach f,$(TOP_VIEW_INPUTS),-i $(f)) \
-	    -o $(TOP_BUILD)/views/rata_wge_fast.lib -- env VIEW_CORNER=fast $(OPENROAD) $(TOP_FLOW)/views.tcl
+	    -o $(TOP_BUILD)/views/rata_wge_fast.lib -o $(TOP_BUILD)/views/rata_wge_fast_min.lib -- \
+	    env VIEW_CORNER=fast $(OPENROAD) $(TOP_FLOW)/views.tcl
 	@$(STAGE) views_typical $(TOP_BUILD)/views/typical.stamp $(foreach f,$(TOP_VIEW_INPUTS),-i $(f)) \
-	    -o $(TOP_BUILD)/views/rata_wge_typical.lib -- env VIEW_CORNER=typical $(OPENROAD) $(TOP_FLOW)/views.tcl
+	    -o $(TOP_BUILD)/views/rata_wge_typical.lib -o $(TOP_BUILD)/views/rata_wge_typical_min.lib -- \
+	    env VIEW_CORNER=typical $(OPENROAD) $(TOP_FLOW)/views.tcl
 
 # Collect what integration takes: the top's GDS, LEF, Liberty, netlists, SPEF and SDC
 handoff: top-views
@@ -188,8 +194,8 @@ handoff: top-views
 	mkdir -p $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
 	cp $(TOP_BUILD)/6_final.gds $(HANDOFF)/rata_wge.gds
 	cp $(TOP_BUILD)/views/rata_wge.lef $(HANDOFF)/rata_wge.lef
-	cp $(TOP_BUILD)/views/rata_wge_slow.lib $(TOP_BUILD)/views/rata_wge_fast.lib \
-	    $(TOP_BUILD)/views/rata_wge_typical.lib $(HANDOFF)/lib/
+	cp $(foreach corner,slow fast typical,$(TOP_BUILD)/views/rata_wge_$(corner).lib \
+	    $(TOP_BUILD)/views/rata_wge_$(corner)_min.lib) $(HANDOFF)/lib/
 	cp $(TOP_BUILD)/6_final.v $(HANDOFF)/netlist/rata_wge.v
 	cp $(PART_BUILD)/6_final.v $(HANDOFF)/netlist/wge_part.v
 	cp $(TOP_BUILD)/6_final.spef $(HANDOFF)/spef/rata_wge.spef

@@ -17,6 +17,12 @@ switch $corner {
 foreach lib [concat $libs [corner_macro_libs $corner]] {
     read_liberty $lib
 }
+# The partition's early view serves the min analysis (min_arcs.tcl)
+set part_lib [lsearch -inline [corner_macro_libs $corner] *wge_part_$corner.lib]
+if {$part_lib eq ""} {
+    error "views: no partition view for the $corner corner"
+}
+read_liberty -min [string map [list .lib _min.lib] $part_lib]
 
 # Read the constraints without the port drivers
 # write_timing_model counts the input ports' driving cell into every arc.
@@ -69,3 +75,8 @@ if {$corner eq "slow"} {
 source [file dirname [info script]]/../scripts/derate_checks.tcl
 derate_input_checks $model {rst_n presetn}
 puts "Wrote $model"
+
+# Write the early view (min_arcs.tcl)
+# The SDC loads every output with 4 fF.
+source [file dirname [info script]]/../scripts/min_arcs.tcl
+write_min_view $model $folder/rata_wge_${corner}_min.lib rata_wge_${corner}_min 4

@@ -86,3 +86,10 @@ if {$corner eq "slow"} {
 source [file dirname [info script]]/../scripts/derate_checks.tcl
 derate_input_checks $model {part_id*}
 puts "Wrote $model"
+
+# Write the early view (min_arcs.tcl)
+# The model's clock-to-output arcs are timed late; a level that reads this copy
+# with read_liberty -min times hold from the partition's outputs early. The SDC
+# loads every output with 4 fF.
+source [file dirname [info script]]/../scripts/min_arcs.tcl
+write_min_view $model $folder/wge_part_${corner}_min.lib wge_part_${corner}_min 4
