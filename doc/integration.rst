@@ -116,8 +116,9 @@ conditions in mind:
   faster early, by up to 14 ps at the partition's outputs (slow corner). Each
   ``_min`` copy holds the same checks and output transitions, with every
   clock-to-output delay table shifted by the early less the late arrival of
-  that output and edge, timed in the same session at the SDC's 4 fF load
-  (``flow/scripts/min_arcs.tcl``). Read it for the min analysis, after the
+  that output and edge, timed in the same session at each load of the
+  table (``flow/scripts/min_arcs.tcl``), where the late arrival must agree
+  with the model's entry within 2 ps. Read it for the min analysis, after the
   late view and before any timing, e.g. ``read_liberty -corner slow -min
   rata_wge_slow_min.lib``. A tool that takes one view a corner times hold
   from the block's outputs up to that much too kindly.

@@ -77,6 +77,5 @@ derate_input_checks $model {rst_n presetn}
 puts "Wrote $model"
 
 # Write the early view (min_arcs.tcl)
-# The SDC loads every output with 4 fF.
 source [file dirname [info script]]/../scripts/min_arcs.tcl
-write_min_view $model $folder/rata_wge_${corner}_min.lib rata_wge_${corner}_min 4
+write_min_view $model $folder/rata_wge_${corner}_min.lib rata_wge_${corner}_min

@@ -10,34 +10,23 @@
 # read +15.3 ps through the late views and +1.8 ps in flat timing (slow corner);
 # with this early copy read by read_liberty -min, +3.8 ps.
 #
-# write_min_view times every output of the model early and late in the session,
-# from the clock of the arc's related pin, checks that the late arrival agrees
-# with the model's table at the session's output load (within 1 ps: the tables
-# are interpolated), and writes a copy of the model, under its own library name,
-# whose clock-to-output delay tables are shifted by the early less the late
-# arrival of that output and edge. The output transition tables and the checks
-# stay as the model has them. It stops on any value it cannot read or match,
-# and on any delay arc other than clock to output.
+# write_min_view gives the outputs each load of the model's table index in
+# turn, times each output early and late from the clock of the arc's related
+# pin, checks that the late arrival agrees with the model's table entry, and
+# writes a copy of the model, under its own library name, in which each
+# clock-to-output delay entry is moved by the early less the late arrival at
+# that load. The agreement asked for is 2 ps: write_timing_model's own load
+# sweep and set_load differed by up to 1.2 ps on the partition's scan outputs
+# (slow corner), while a damaged entry, 5 ps off, stopped it. The output
+# transition tables and the checks stay as the model has them. It stops on any
+# value that it cannot read or match, and on any delay arc other than clock to
+# output.
 #
-# Call it after write_timing_model, and after derate_input_checks if that runs:
-# the input delays and clock uncertainty that it sets leave the arrivals at the
-# outputs as they were. It unsets the derates itself, since the model is timed
-# without them and the reading level applies its own.
-
-# Linear interpolation (or extrapolation) of a one-index table
-proc view_table_value {index values x} {
-    set n [llength $index]
-    for {set i 0} {$i < $n - 2} {incr i} {
-        if {$x <= [lindex $index [expr {$i + 1}]]} {
-            break
-        }
-    }
-    set x0 [lindex $index $i]
-    set x1 [lindex $index [expr {$i + 1}]]
-    set y0 [lindex $values $i]
-    set y1 [lindex $values [expr {$i + 1}]]
-    return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}]
-}
+# Call it last, after write_timing_model, and after derate_input_checks if that
+# runs: the input delays and clock uncertainty that derate_input_checks sets
+# leave the arrivals at the outputs as they were. write_min_view unsets the
+# derates, since the model is timed without them and the reading level applies
+# its own, and leaves the outputs at the table's largest load.
 
 # Arrival at an output port for one edge, early or late, from one clock, or "" if none
 proc view_output_arrival {clock port edge delay} {
@@ -54,32 +43,19 @@ proc view_output_arrival {clock port edge delay} {
     return $worst
 }
 
-proc write_min_view {model min_model library_name load} {
-    unset_timing_derate
-    set clock_of [dict create]
-    foreach clock [all_clocks] {
-        foreach source [get_property $clock sources] {
-            dict set clock_of [get_full_name $source] $clock
-        }
-    }
-    set source [open $model]
-    set lines [split [read $source] "\n"]
-    close $source
-
-    set patched {}
+# The model's clock-to-output delay tables: a list of
+# {line pin edge related index values}, line being the values line's number
+proc view_delay_tables {lines} {
+    set tables {}
     set pin ""
     set table ""
     set related ""
+    set type ""
     set index ""
-    set count 0
-    set largest_shift ""
-    set largest_mismatch 0
-    set renamed 0
+    set number -1
     foreach line $lines {
-        if {[regexp {^(\s*)library\s*\((.+)\)\s*\{} $line -> indent name]} {
-            set line "${indent}library ($library_name) \{"
-            incr renamed
-        } elseif {[regexp {^\s*pin\("(.+)"\)\s*\{} $line -> pin]} {
+        incr number
+        if {[regexp {^\s*pin\("(.+)"\)\s*\{} $line -> pin]} {
             set table ""
         } elseif {[regexp {^\s*timing\(\)} $line]} {
             set table ""
@@ -87,16 +63,15 @@ proc write_min_view {model min_model library_name load} {
             set type ""
         } elseif {[regexp {related_pin : "(.+)";} $line -> related]} {
         } elseif {[regexp {timing_type : (\w+);} $line -> type]} {
-        } elseif {[regexp {^\s*cell_(rise|fall)\((\w+)\)} $line -> table template]} {
+        } elseif {[regexp {^\s*cell_(rise|fall)\(} $line -> table]} {
             set index ""
         } elseif {[regexp {^\s*(rise|fall)_transition\(} $line]} {
             set table ""
         } elseif {$table ne "" && [regexp {^\s*index_1\("(.*)"\);$} $line -> text]} {
             set index [split [string map {" " ""} $text] ,]
-        } elseif {$table ne "" && [regexp {^(\s*)values\("(.*)"\);$} $line -> indent text]} {
+        } elseif {$table ne "" && [regexp {^\s*values\("(.*)"\);$} $line -> text]} {
             if {$type in {min_clock_tree_path max_clock_tree_path}} {
-                # the clock pin's insertion delay: written early and late already
-                lappend patched $line
+                # the clock pin's insertion delay, written early and late already
                 set table ""
                 continue
             }
@@ -107,58 +82,107 @@ proc write_min_view {model min_model library_name load} {
             if {[llength $index] < 2 || [llength $index] != [llength $values]} {
                 error "min_arcs: unread cell_$table table at $pin: $line"
             }
-            foreach v [concat $index $values] {
-                if {![string is double -strict $v]} {
+            foreach value [concat $index $values] {
+                if {![string is double -strict $value]} {
                     error "min_arcs: unread value at $pin: $line"
                 }
             }
-            set port [get_ports $pin]
-            if {[llength $port] != 1} {
-                error "min_arcs: no output port $pin"
-            }
-            if {![dict exists $clock_of $related]} {
-                error "min_arcs: $pin is related to $related, which carries no clock"
-            }
+            lappend tables [list $number $pin $table $related $index $values]
+            set table ""
+        }
+    }
+    return $tables
+}
+
+proc write_min_view {model min_model library_name} {
+    unset_timing_derate
+    set clock_of [dict create]
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            dict set clock_of [get_full_name $source] $clock
+        }
+    }
+    set source [open $model]
+    set lines [split [read $source] "\n"]
+    close $source
+    set tables [view_delay_tables $lines]
+    if {[llength $tables] == 0} {
+        error "min_arcs: no clock-to-output table in $model"
+    }
+
+    # Every table must share one load index, which the outputs then take in turn
+    set index [lindex $tables 0 4]
+    set ports {}
+    foreach entry $tables {
+        lassign $entry number pin edge related table_index values
+        if {$table_index ne $index} {
+            error "min_arcs: $pin's cell_$edge table has the index {$table_index}, not {$index}"
+        }
+        if {![dict exists $clock_of $related]} {
+            error "min_arcs: $pin is related to $related, which carries no clock"
+        }
+        set port [get_ports $pin]
+        if {[llength $port] != 1 || [get_property $port direction] ne "output"} {
+            error "min_arcs: no output port $pin"
+        }
+        lappend ports $port
+    }
+    set shifted [dict create]
+    set largest_shift 0
+    set largest_mismatch 0
+    for {set k 0} {$k < [llength $index]} {incr k} {
+        set_load [lindex $index $k] $ports
+        foreach entry $tables {
+            lassign $entry number pin edge related table_index values
             set clock [dict get $clock_of $related]
-            set late [view_output_arrival $clock $port $table max]
-            set early [view_output_arrival $clock $port $table min]
+            set port [get_ports $pin]
+            set late [view_output_arrival $clock $port $edge max]
+            set early [view_output_arrival $clock $port $edge min]
             if {$late eq "" || $early eq ""} {
-                error "min_arcs: no $table path timed to $pin"
+                error "min_arcs: no $edge path timed from $related to $pin"
             }
-            set written [view_table_value $index $values $load]
+            set written [lindex $values $k]
             set mismatch [expr {abs($written - $late)}]
             if {$mismatch > $largest_mismatch} {
                 set largest_mismatch $mismatch
             }
-            if {$mismatch > 1.0} {
-                error "min_arcs: $pin $table timed late [format %.2f $late] ps, the model gives [format %.2f $written] ps at $load fF"
+            if {$mismatch > 2.0} {
+                error [format "min_arcs: %s %s at %s fF timed late %.5f ps, the model wrote %s" \
+                    $pin $edge [lindex $index $k] $late $written]
             }
             set shift [expr {$early - $late}]
             if {$shift > 0} {
-                error "min_arcs: $pin $table timed early [format %.2f $early] ps, after late [format %.2f $late] ps"
+                error [format "min_arcs: %s %s at %s fF timed early %.5f ps, after late %.5f ps" \
+                    $pin $edge [lindex $index $k] $early $late]
             }
-            if {$largest_shift eq "" || $shift < $largest_shift} {
+            if {$shift < $largest_shift} {
                 set largest_shift $shift
             }
-            set shifted {}
-            foreach v $values {
-                lappend shifted [format %.5f [expr {$v + $shift}]]
-            }
-            set line [format {%svalues("%s");} $indent [join $shifted ,]]
-            incr count
-            set table ""
+            dict lappend shifted $number [format %.5f [expr {$written + $shift}]]
+        }
+    }
+
+    # Write the copy
+    set renamed 0
+    set patched {}
+    set number -1
+    foreach line $lines {
+        incr number
+        if {[regexp {^(\s*)library\s*\((.+)\)\s*\{} $line -> indent name]} {
+            set line "${indent}library ($library_name) \{"
+            incr renamed
+        } elseif {[dict exists $shifted $number]} {
+            regexp {^(\s*)values} $line -> indent
+            set line [format {%svalues("%s");} $indent [join [dict get $shifted $number] ,]]
         }
         lappend patched $line
     }
     if {$renamed != 1} {
         error "min_arcs: found $renamed library headers in $model"
     }
-    if {$count == 0} {
-        error "min_arcs: no clock-to-output table in $model"
-    }
     set target [open $min_model w]
     puts -nonewline $target [join $patched "\n"]
     close $target
-    puts [format "Wrote %s: %d clock-to-output tables shifted early by up to %.1f ps (late timing within %.2f ps of the model)" \
-        $min_model $count [expr {-$largest_shift}] $largest_mismatch]
+    puts [format "Wrote %s: %d clock-to-output tables of %d entries moved early by up to %.1f ps (late timing within %.3f ps of the model)" \
+        $min_model [llength $tables] [llength $index] [expr {-$largest_shift}] $largest_mismatch]
 }

@@ -89,7 +89,6 @@ puts "Wrote $model"
 
 # Write the early view (min_arcs.tcl)
 # The model's clock-to-output arcs are timed late; a level that reads this copy
-# with read_liberty -min times hold from the partition's outputs early. The SDC
-# loads every output with 4 fF.
+# with read_liberty -min times hold from the partition's outputs early.
 source [file dirname [info script]]/../scripts/min_arcs.tcl
-write_min_view $model $folder/wge_part_${corner}_min.lib wge_part_${corner}_min 4
+write_min_view $model $folder/wge_part_${corner}_min.lib wge_part_${corner}_min
