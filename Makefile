@@ -90,8 +90,7 @@ part-check: part-place
 
 
 # Views of the placed partition, for CI's top synthesis
-PART_PLACED_VIEWS := $(PART_SESSION) $(PART_FLOW)/views.tcl $(CURDIR)/flow/scripts/derate_checks.tcl $(CURDIR)/flow/scripts/min_arcs.tcl \
-                     $(PART_BUILD)/3_3_detail_place.odb
+PART_PLACED_VIEWS := $(PART_SESSION) $(PART_FLOW)/views.tcl $(CURDIR)/flow/scripts/derate_checks.tcl $(PART_BUILD)/3_3_detail_place.odb
 
 .PHONY: part-views-placed
 part-views-placed: part-place

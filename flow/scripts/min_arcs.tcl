@@ -17,7 +17,9 @@
 # clock-to-output delay entry is moved by the early less the late arrival at
 # that load. The agreement asked for is 2 ps: write_timing_model's own load
 # sweep and set_load differed by up to 1.2 ps on the partition's scan outputs
-# (slow corner), while a damaged entry, 5 ps off, stopped it. The output
+# (slow corner), while a damaged entry, 5 ps off, stopped it. On estimated
+# wires (a placed partition) they differed by up to 14 ps, so it serves routed
+# views, timed on extracted parasitics, only. The output
 # transition tables and the checks stay as the model has them. It stops on any
 # value that it cannot read or match, and on any delay arc other than clock to
 # output.

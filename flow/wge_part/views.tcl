@@ -87,8 +87,13 @@ source [file dirname [info script]]/../scripts/derate_checks.tcl
 derate_input_checks $model {part_id*}
 puts "Wrote $model"
 
-# Write the early view (min_arcs.tcl)
+# Write the early view of the routed partition (min_arcs.tcl)
 # The model's clock-to-output arcs are timed late; a level that reads this copy
-# with read_liberty -min times hold from the partition's outputs early.
-source [file dirname [info script]]/../scripts/min_arcs.tcl
-write_min_view $model $folder/wge_part_${corner}_min.lib wge_part_${corner}_min
+# with read_liberty -min times hold from the partition's outputs early. The
+# placed views, which serve only CI's top synthesis, get none: on estimated
+# wires the model's tables and the session's own timing at the same loads
+# differed by up to 14 ps, past what write_min_view accepts.
+if {$stage eq "6_final"} {
+    source [file dirname [info script]]/../scripts/min_arcs.tcl
+    write_min_view $model $folder/wge_part_${corner}_min.lib wge_part_${corner}_min
+}
