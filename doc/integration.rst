@@ -111,17 +111,20 @@ conditions in mind:
   them as to any cell. Do not derate the views' checks again.
 * ``rst_n`` and ``presetn`` keep the model's check values: their bound in the
   SDC is a ``set_max_delay`` that ignores clock latency.
-* The model times each clock-to-output arc late. The cells' Liberty gives
-  their inputs a smaller capacitance for early analysis, so the same path is
-  faster early, by up to 14 ps at the partition's outputs (slow corner). Each
-  ``_min`` copy holds the same checks and output transitions, with every
-  clock-to-output delay table shifted by the early less the late arrival of
-  that output and edge, timed in the same session at each load of the
-  table (``flow/scripts/min_arcs.tcl``), where the late arrival must agree
-  with the model's entry within 2 ps. Read it for the min analysis, after the
-  late view and before any timing, e.g. ``read_liberty -corner slow -min
-  rata_wge_slow_min.lib``. A tool that takes one view a corner times hold
-  from the block's outputs up to that much too kindly.
+* The model times each clock-to-output arc late: each table holds the
+  latest arrival at the output, over every path from the clock. The earliest
+  arrival can be far earlier, where an output is fed both by short and by
+  long paths (``drn_valid`` at the slow corner and 4 fF: 654 ps early
+  against 912 ps late), and the cells' Liberty gives early analysis smaller input
+  capacitances as well. Each ``_min`` copy holds the same checks and output
+  transitions, with every clock-to-output delay table moved by the earliest
+  less the latest arrival of that output and edge, read in the same session
+  (``flow/scripts/min_arcs.tcl``): by up to 279 ps (slow), 212 ps (typical)
+  and 176 ps (fast) at the top's outputs, and up to 14 ps at the partition's.
+  Read it for the min analysis, after the late view and before any timing,
+  e.g. ``read_liberty -corner slow -min rata_wge_slow_min.lib``. A tool that
+  takes one view a corner times hold from the block's outputs too kindly, by
+  as much as those figures.
 
 The partition's own views, which the top's flow reads, are written the same
 way, at the slews that the top's tree and wires give its pins (clock 125 ps

@@ -142,7 +142,12 @@ pins that sign-off's electrical check had listed (worst ``wire9768/A`` at
 input checks into both levels' timing views, stopped on a damaged copy of the
 partition's slow view: a check value changed from -43.10766 to -40.00000
 ("timed -43.10767 ps, the model wrote -40.00000") and one with a letter in
-it ("unread setup fall value at bc_data[0]"). The partition's
+it ("unread setup fall value at bc_data[0]"). ``flow/scripts/min_arcs.tcl``,
+which writes the views' early copies, stopped on a copy of the partition's
+slow view whose ``dr_data[13]`` entry at 1.44 fF had been moved 5 ps ("timed
+late 306.08701 ps, the model wrote 311.09363") and on one with a letter in
+it; its first version, which compared at the SDC's 4 fF load only, had passed
+the first copy. The partition's
 floorplan stage stops when the netlist needs a larger core than the frozen
 outline, as it did with a frozen core set 7.8 um narrower.
 
