@@ -38,7 +38,9 @@ run that covers it. A second review of the design added the cases S1 to S3.
        (run ``rata_wge_repair_1``: 0 violations, sign-off routing, lvs and drc
        pass). Run 7 left no overflow and 2 violations after 26 passes; the
        route repair rerouted their one net, and sign-off routing, lvs and drc
-       pass (``rata_wge_route_7``).
+       pass (``rata_wge_route_7``). Run 8, whose global route repairs slew
+       with a margin, left no overflow and routed to 0 violations after 25
+       passes; sign-off routing, lvs and drc pass (``rata_wge_route_8``).
    * - R2
      - high
      - Chunk 0's 64 X beats arrive back to back, so a partition gets 8 beats in
@@ -81,8 +83,9 @@ run that covers it. A second review of the design added the cases S1 to S3.
        points across its pad.
      - Early grid analysis from the bump map at floorplan, and sign-off ir at
        both levels with the bumps as sources. Runs ``wge_part_signoff_3``
-       (0.259% VDD, 0.241% VSS), ``rata_wge_repair_1`` and
-       ``rata_wge_route_7`` (both 1.872% VDD, 1.870% VSS).
+       (0.259% VDD, 0.241% VSS), ``rata_wge_repair_1``,
+       ``rata_wge_route_7`` and ``rata_wge_route_8`` (each 1.872% VDD,
+       1.870% VSS).
    * - R7
      - medium
      - A raw chunk that completes no block kept the residue SRAM busy for about
@@ -109,7 +112,8 @@ run that covers it. A second review of the design added the cases S1 to S3.
      - Bench run ``reset_core`` (a transfer offered in every cycle around the
        assertion), the four-state Icarus run, and gate simulation from random
        starts (sign-off gatesim passes at both levels, runs
-       ``wge_part_signoff_3``, ``rata_wge_repair_1`` and ``rata_wge_route_7``).
+       ``wge_part_signoff_3``, ``rata_wge_repair_1``, ``rata_wge_route_7`` and
+       ``rata_wge_route_8``).
    * - R10
      - medium
      - Data differing in 16 of 32 bits with the invert line at 1 toggled 17 of

@@ -144,10 +144,12 @@ partition's slow view: a check value changed from -43.10766 to -40.00000
 ("timed -43.10767 ps, the model wrote -40.00000") and one with a letter in
 it ("unread setup fall value at bc_data[0]"). ``flow/scripts/min_arcs.tcl``,
 which writes the views' early copies, stopped on a copy of the partition's
-slow view whose ``dr_data[13]`` entry at 1.44 fF had been moved 5 ps ("timed
-late 306.08701 ps, the model wrote 311.09363") and on one with a letter in
-it; its first version, which compared at the SDC's 4 fF load only, had passed
-the first copy. The partition's
+slow view whose ``dr_data[13]`` rise entry at 2.88 fF had been moved 10 ps
+("timed late 313.22622 ps, the model gives 319.34394 ps at 4.00000 fF") and
+on one with a letter in an entry. It reads each table only at the port net's
+own load (4 fF here), so an entry away from it goes unchecked: a copy with
+the 1.44 fF entry moved 5 ps passed an earlier version that read the tables
+the same way. The partition's
 floorplan stage stops when the netlist needs a larger core than the frozen
 outline, as it did with a frozen core set 7.8 um narrower.
 
@@ -191,37 +193,48 @@ view assumes (100 ps for data at the slow corner; 1% of the top's partition
 pins are slower, up to 248.6 ps) is still read a few picoseconds kindly
 there; flat timing judges it.
 
-The top's last sign-off run (``rata_wge_route_7``) fails its electrical
-check on 24 load pins of ``net7495``, over the 320 ps slew limit at up to
-336.1 ps: the net's driver, a BUFx24 already in SL, stands 17 um from its
-112 loads, and the ECO only swaps flavours. Moving the driver into its loads
-and rerouting its two nets with every other wire held as special metal
-mended the slew, but the router, whose own report read 0 violations, did
-not keep the new wires at the corner spacing of the held metal: sign-off's
-routing check found 8 corner-spacing violations and its drc 6. The route
-repair stage uses the same held reroute; on the sixth and seventh tops
-sign-off's routing and drc checks passed on its nets, and they are the only
-judge of them.
+The seventh top (``rata_wge_route_7``) failed sign-off's electrical check on
+24 load pins of ``net7495``, over the 320 ps slew limit at up to 336.1 ps,
+where the global-route estimate had read 226 ps. Moving the driver into its
+loads and rerouting its two nets with every other wire held as special metal
+mended the slew, but the router, whose own report read 0 violations, did not
+keep the new wires at the corner spacing of the held metal: sign-off's
+routing check found 8 corner-spacing violations and its drc 6. The eighth
+top (``rata_wge_route_8``) instead repairs slew at global route to 62% of the
+limit, and its worst slew at sign-off is 263.3 ps. The route repair stage
+uses the same held reroute; on the sixth and seventh tops sign-off's routing
+and drc checks passed on its nets, and they are the only judge of them (on
+the eighth it had nothing to do).
+
+Sign-off times a hardened partition through one Liberty view a corner, and
+``write_timing_model`` writes each clock-to-output table from the latest
+arrival. Sign-off therefore reads hold from the partitions' outputs kindly,
+by about 14 ps at the slow corner: +20.7 ps on the eighth top's worst such path,
+where flat timing reads +6.3 ps and the top's final timing report, which
+reads the partition's early views (``_min``, ``flow/scripts/min_arcs.tcl``),
++8.4 ps. Flat timing is the judge of those paths. The early views move each
+table by one amount, read at the port net's own load; the early analysis's
+smaller capacitance on that net is counted twice, which leaves them a little
+earlier than the partition is, the safe side for hold.
 
 Gate simulation and the bench's reset runs start from random states. RTL
 assertions are therefore armed only at the end of a reset of at least eight
 cycles.
 
 ``scripts/own_checks.sh`` ran as one script on the final databases of run
-``rata_wge_route_7``, while that run's top sign-off ran. Five checks pass and
-flat timing fails. The partition's scan shift passes through its 2 chains
-(2,129 and 2,130 cycles) and the top's through all 18. The four-state run
-passes, and the partition's floorplan check reads 52.2%. The SLVT share is
-0.17% in the partition, 0.18% at the top and 0.17% over the engine. Flat
-timing reads setup +5.7 ps in ``func`` at the slow corner, the same as
-sign-off through the partition's views, and hold +1.8 ps at the slow corner
-and +3.6 ps at the fast one in both modes (+3.6 ps inside a partition), with
-no untimed register pin; it fails on the 24 pins of ``net7495`` over the
-slew limit (336.07 ps at the fast corner), the miss that sign-off's
-electrical check also reports. Its slow-corner hold (+1.8 ps) is 13 ps
-tighter than sign-off's through the views (+15.3 ps); which path makes the
-difference was not traced. Before its ``shift`` sessions held the scan
-flip-flops' ``SE`` pins in place of the ``scan_en`` port, they had left
+``rata_wge_route_8``, its flat timing after that run's top sign-off had
+written its netlist and parasitics. All six checks pass. The partition's
+scan shift passes through its 2 chains and the top's through all 18. The
+four-state run passes, and the partition's floorplan check reads 52.2%. The
+SLVT share is 0.17% in the partition, 0.25% at the top and 0.18% over the
+engine. Flat timing reads setup +7.5 ps in ``func`` at the slow corner, the
+same as sign-off through the partition's views, and hold +6.3 ps at the slow
+corner and +1.8 ps at the fast one in both modes (+3.6 ps inside a
+partition), with no untimed register pin and no pin over the slew limit. On
+the seventh top it had read hold +1.8 ps at the slow corner where sign-off
+read +15.3 ps through the views; the 13 ps were the late clock-to-output
+table of ``u_part6``'s ``dr_data[13]`` (see above). Before its ``shift``
+sessions held the scan flip-flops' ``SE`` pins in place of the ``scan_en`` port, they had left
 14,576 scan inputs behind clock gates untimed; the earlier runs' flat
 ``shift`` figures lack those registers. On run ``rata_wge_route_6``'s first
 ECO database flat timing had found one pin over the slew limit: 332.1 ps at

@@ -35,3 +35,6 @@ clean_build_1,sign-off (extracted),6.3,0,3.8,,0,4812.2
 rata_wge_route_7,global route,10.1,0,9.6,0,,5039.7
 rata_wge_route_7,ECO (extracted),5.7,0,3.9,,,4770.6
 rata_wge_route_7,sign-off (extracted),5.7,0,3.9,,0,4770.6
+rata_wge_route_8,global route,9.4,0,9.9,0,,5129.1
+rata_wge_route_8,ECO (extracted),7.5,0,1.8,,,4860.0
+rata_wge_route_8,sign-off (extracted),7.5,0,1.8,,0,4860.0

@@ -10,12 +10,12 @@ compacted into dense 16-token blocks, which eight hardened partitions
 additions. The engine is built in ASAP7 at 900 MHz as a shared top (`rata_wge`)
 and eight partition instances.
 
-![Top after detailed routing](runs/rata_wge_route_7.png)
+![Top after detailed routing](runs/rata_wge_route_8.png)
 
 *The top `rata_wge` after detailed routing: its cells (red) in the north
 strip, the channels and the spine, between two rows of four partitions; the
 broadcast column buffers line the strip's lower edge (run record
-`runs/rata_wge_route_7.rst`).*
+`runs/rata_wge_route_8.rst`).*
 
 Status
 ------
@@ -26,19 +26,19 @@ run column names the record in `runs/` that made the figure.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock | 900 MHz (1.111 ns) | partition signed off: setup +23.2 ps, hold +5.6 ps; top in sign-off's timing through the partition's views (derated checks, timed at the top's slews): setup +5.7 ps, hold +3.9 ps (func and shift, every corner); flat across both levels: setup +5.7 ps (func SS, as through the views), hold +1.8 ps at the slow corner and +3.6 ps at the fast one (func and shift; +3.6 ps inside a partition), every register's data pin timed; the flat check fails on the same 24 pins over the slew limit | `wge_part_signoff_3`, `rata_wge_route_7` |
+| clock | 900 MHz (1.111 ns) | partition signed off: setup +23.2 ps, hold +5.6 ps; top in sign-off's timing through the partition's views (derated checks, timed at the top's slews): setup +7.5 ps, hold +1.8 ps (func and shift, every corner); flat across both levels: setup +7.5 ps (func SS, as through the views), hold +6.3 ps at the slow corner and +1.8 ps at the fast one (func and shift; +3.6 ps inside a partition), every register's data pin timed, no pin over the slew limit | `wge_part_signoff_3`, `rata_wge_route_8` |
 | throughput, sustained run | 1,100 cycles per block at depth 4 | 2,054 at depth 2 (a block is 2,048 cycles by construction); 1,030 at depth 4 | bench `workload` (RTL) |
 | partition utilization | 53% | 52.2% on the final database (flow's final report, fill left out) | `wge_part_signoff_3` |
 | top outline | about 2:1, channels at most 12 um | 559.656 x 279.450 um (2.003:1), channels 11.856 to 11.904 um | `rata_wge_place_2` |
 | partition outline | fixed at RTL freeze | die 130.464 x 87.480 um (11,413 um2), core 128.736 x 85.320 um (10,984 um2) | `wge_part_route_2` |
-| IR drop at 1.25 x peak, each rail | 3% (2.1% top, 0.3% partition) | partition 0.259% VDD / 0.241% VSS at its workload power (sign-off ir, fed at its pins); top 1.872% VDD / 1.870% VSS (sign-off ir, fed at the bumps, 427.6 mW at TT) | `wge_part_signoff_3`, `rata_wge_route_7` |
-| SLVT share | under 32% of cells | 0.17% partition, 0.18% top, 0.17% over the engine | `scripts/own_checks.sh` on the final databases of `rata_wge_route_7` |
-| cells | about 215,000 placed | 267,732 (8 x 29,480 partition cells and 31,892 top cells, routed) | `sizing`, `wge_part_signoff_3`, `rata_wge_route_7` |
-| routing layers | M1 to M6 partition, M1 to M7 top | partition routed on M1 to M6, 0 violations; top routed on M2 to M7, 0 violations (the router left 2 after 26 passes, and the route repair rerouted their net) | `wge_part_signoff_3`, `rata_wge_route_7` |
-| scan | 2 chains a partition, 18 at the top | partition: 2,129 and 2,130 flops shift; top: all 18 chains traced and shifted on the final database, with the partition's final netlist in each instance | `scripts/own_checks.sh` on the final databases of `rata_wge_route_7` |
+| IR drop at 1.25 x peak, each rail | 3% (2.1% top, 0.3% partition) | partition 0.259% VDD / 0.241% VSS at its workload power (sign-off ir, fed at its pins); top 1.872% VDD / 1.870% VSS (sign-off ir, fed at the bumps, 427.6 mW at TT) | `wge_part_signoff_3`, `rata_wge_route_8` |
+| SLVT share | under 32% of cells | 0.17% partition, 0.25% top, 0.18% over the engine | `scripts/own_checks.sh` on the final databases of `rata_wge_route_8` |
+| cells | about 215,000 placed | 268,178 (8 x 29,480 partition cells and 32,338 top cells, routed) | `sizing`, `wge_part_signoff_3`, `rata_wge_route_8` |
+| routing layers | M1 to M6 partition, M1 to M7 top | partition routed on M1 to M6, 0 violations; top routed on M2 to M7, 0 violations (0 left by the router after 25 passes) | `wge_part_signoff_3`, `rata_wge_route_8` |
+| scan | 2 chains a partition, 18 at the top | partition: 2,129 and 2,130 flops shift; top: all 18 chains traced and shifted on the final database, with the partition's final netlist in each instance | `scripts/own_checks.sh` on the final databases of `rata_wge_route_8` |
 | bench, coverage, mutants | all pass | 12 of 12 runs pass; 99.3% lines, 99.3% branches; mutants 93.3% and 90% | `wge_part_signoff_3` |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS (27 checks, lock compared) on a clean build of the committed flow at the frozen outline; again from `make signoff` in a fresh clone (28 passed, lock compared) | `wge_part_signoff_3`, `clean_build_1` |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL (27 passed; failed: electrical, 24 load pins of one net over the 320 ps slew limit at up to 336.1 ps, now listed in `signoff/pending`; open: goals, the locked throughput bound for depth 4): routing (0 violations, shorts and opens), lvs (0 shorts, 0 opens), drc (0 violations), slack (setup +5.7 ps, hold +3.9 ps), ir, power, clocks, crossings, structure, equiv, rtl, gatesim and 15 more pass | `rata_wge_route_7` |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN (28 passed; open: goals, the locked throughput bound, which is the figure for depth 4, listed in `signoff/pending`): electrical (worst slew 263.3 ps against 320 ps), routing (0 violations, shorts and opens), lvs (0 shorts, 0 opens), drc (0 violations), slack (setup +7.5 ps, hold +1.8 ps), ir, power, clocks, crossings, structure, equiv, rtl, gatesim and 15 more pass | `rata_wge_route_8` |
 
 Figures that involve the register files and SRAMs rest on their
 typical-only abstract views and are estimates.
@@ -46,31 +46,28 @@ typical-only abstract views and are estimates.
 The design is not signed off. The partition `wge_part` is signed off: a
 clean build of the committed flow at the frozen outline gives SIGNOFF PASS
 (`runs/wge_part_signoff_3.rst`), and the top is built from that partition.
-The top's latest whole sign-off run (`runs/rata_wge_route_7.rst`) fails one
-check, electrical: 24 load pins of one net, `net7495`, stand over the
-320 ps slew limit at up to 336.1 ps. Its 112 loads lie 17 um from their
-driver, a BUFx24 that is already the fastest flavour, so the wire makes the
-edge, and the ECO, which only swaps cells between ASAP7's R, L and SL
-flavours, cannot mend it. A stage that moved the driver into its loads and
-rerouted its two nets with every other wire held mended the slew but left 8
-corner-spacing violations that sign-off's routing and drc checks found and
-the router's own report did not; it is out of the flow, and the miss stands
-in `signoff/pending` with its figure. Every other check passes: routing,
-lvs and drc with 0 violations, timing in both modes at every corner (setup
-+5.7 ps, hold +3.9 ps) and the IR drop. The locked throughput bound, which
-is the figure for lane depth 4, stays open (goals, below).
+The top's latest whole sign-off run (`runs/rata_wge_route_8.rst`) reads
+SIGNOFF OPEN: every check passes except the goal on throughput, which stays
+open because the locked bound of 1,100 cycles per block is the figure for
+lane depth 4 and the engine is built at depth 2 (goals, below). Routing, lvs
+and drc read 0 violations, timing passes in both modes at every corner
+(setup +7.5 ps, hold +1.8 ps), the worst slew is 263.3 ps against 320 ps,
+and the IR drop is 1.872% against 2.1%. The project's own checks pass on the
+same databases, flat timing across both levels included (setup +7.5 ps,
+hold +6.3 ps slow and +1.8 ps fast).
 
-That run built the top again from synthesis after four changes. The
-partition's timing views are now timed at the slews that the top gives its
-pins, and their setup and hold checks carry the SDC's on-chip-variation
-derates, which `write_timing_model` leaves out: the old views read a setup
-path into `u_part6` 19 ps better than flat timing did, and flat setup now
-reads +5.7 ps as the views do. The top's clock-tree stage now repeats: a
-second build in a fresh clone gave the same databases byte for byte from
-the floorplan to the ECO. Every top stage now counts the partition's views
-among its inputs. And the top's stage sessions bound the free test
-controls' setup by shift mode's budget, which the derated views had made
-block hold repair on `scan_en`. Every stage of both levels in the build
+That run built the top again from global routing after two changes. The
+seventh top had failed sign-off's electrical check on 24 load pins of one
+net (336.1 ps against 320 ps), which the global-route estimate had read at
+226 ps; every slew repair at global route now keeps a 38% margin. And the
+partition's and the top's timing views now come with early copies for hold
+(`_min`): `write_timing_model` writes the latest arrival at each output
+only, which made the seventh top read hold from a partition's outputs 13 ps
+better through the views than flat. The top's final timing report and its
+views read the partition's early copies; sign-off takes one view a corner
+for a macro, so its hold through the partitions' outputs stays the late
+view's (+20.7 ps at the slow corner where flat timing reads +6.3 ps), and
+flat timing judges those paths. Every stage of both levels in the build
 folder matches the committed files (`make THREADS=8 handoff` skips them
 all).
 `make THREADS=8 signoff` ran before in a fresh clone with an empty build
@@ -108,7 +105,7 @@ ABC, KLayout, and Python 3.11 with pytest. The ASAP7 kit must be in
 | `make top-place` | the top with eight routed partitions through detailed placement, into `build/rata_wge/` |
 | `make top-eco` | the top on to clock tree, global and detailed routing, a repair that reroutes only the nets the router left with violations (every other wire held), and a timing and slew ECO on the routed database that only swaps cells between the R, L and SL flavours, which share one layout |
 | `make top-final` | the top on from the ECO to fill, GDS and extracted timing |
-| `make handoff` | the top's views per corner and the hand-off set in `build/handoff/`: GDS, LEF, Liberty, netlists, SPEF and SDC |
+| `make handoff` | the top's views per corner (late, and early `_min` copies for hold) and the hand-off set in `build/handoff/`: GDS, LEF, Liberty, netlists, SPEF and SDC |
 | `make signoff` | both levels to GDS, `signoff run` on the partition and then the top, then `scripts/own_checks.sh` |
 | `scripts/flat_timing.sh` | flat timing across both levels in `sta` from sign-off's netlists and parasitics, both modes, slow and fast |
 | `scripts/draw_layout.sh` | a small picture of a database, with a global-routing congestion report on top |
