@@ -112,24 +112,27 @@ conditions in mind:
 * ``rst_n`` and ``presetn`` keep the model's check values: their bound in the
   SDC is a ``set_max_delay`` that ignores clock latency.
 * The model times each clock-to-output arc late: each table holds the
-  latest arrival at the output, over every path from the clock. The earliest
-  arrival can be far earlier, where an output is fed both by short and by
-  long paths (``drn_valid`` at the slow corner and 4 fF: 654 ps early
-  against 912 ps late), and the cells' Liberty gives early analysis smaller input
-  capacitances as well. Each ``_min`` copy holds the same checks and output
-  transitions, with every clock-to-output delay table moved by the earliest
-  less the latest arrival of that output and edge, read in the same session
+  latest arrival at the output, over every path from the clock. The
+  earliest arrival can be far earlier, where an output is fed both by short
+  and by long paths (``drn_valid`` at the slow corner and 4 fF: 654 ps early
+  against 912 ps late, run ``rata_wge_route_8``), and the cells' Liberty
+  gives early analysis smaller input capacitances as well. Each ``_min``
+  copy holds the same checks and output transitions, with every
+  clock-to-output delay table moved by the earliest less the latest arrival
+  of that output and edge, read in the same session
   (``flow/scripts/min_arcs.tcl``): by up to 279 ps (slow), 212 ps (typical)
-  and 176 ps (fast) at the top's outputs, and up to 14 ps at the partition's.
-  Read it for the min analysis, after the late view and before any timing,
-  e.g. ``read_liberty -corner slow -min rata_wge_slow_min.lib``. A tool that
-  takes one view a corner times hold from the block's outputs too kindly, by
-  as much as those figures.
+  and 176 ps (fast) at the top's outputs, and up to 14 ps at the
+  partition's (run ``rata_wge_route_8``). Read it for the min analysis,
+  after the late view and before any timing, e.g. ``read_liberty -corner
+  slow -min rata_wge_slow_min.lib``. A tool that takes one view a corner
+  times hold from the block's outputs too kindly, by as much as those
+  figures.
 
 The partition's own views, which the top's flow reads, are written the same
 way, at the slews that the top's tree and wires give its pins (clock 125 ps
 slow, 100 ps fast; data 100 and 85 ps for setup, 0 ps for hold). The top's
 final timing report and its views read the partition's early copies for the
 min analysis. Its placement, tree, routing and ECO stages read the late views
-only, so their hold repair sees paths out of the partitions up to 14 ps kindly;
-flat timing across the hierarchy (``make signoff``) judges those paths.
+only, so their hold repair sees paths out of the partitions up to 14 ps
+kindly; flat timing across the hierarchy (``make signoff``) judges those
+paths.
