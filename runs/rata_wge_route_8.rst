@@ -156,6 +156,22 @@ the top's final timing report, which reads the partition's early views for
 hold, reads +8.4 ps. At the fast corner all three read +1.8 ps, on a scan
 path inside the top.
 
+Repeat in a fresh clone
+-----------------------
+
+The committed flow at this run's commit was run again in the fresh clone of
+``clean_build_1`` (``make THREADS=8 handoff``, 21:45 to 23:29), whose build
+folder held the seventh top's databases up to the clock tree and the same
+partition. The partition's six views, late and early, came out byte for
+byte the same. The top's global route and detailed route took 2,499 and
+3,029 s and gave the same figures at every step (11,732 then 1,276
+violations, 0 at the end; setup +9.4 ps at global route, 77 swaps and setup
++7.5 ps at the ECO). The final DEF, netlist and views are the same byte for
+byte, the SPEF apart from its ``*DATE`` line and the GDS apart from its
+timestamps (records compared one by one). The databases themselves differ:
+the clone's global-route database is 8 bytes longer and its detailed-route
+database 88 bytes longer; this was not traced further.
+
 The layout picture (``scripts/draw_layout.sh`` on the final database):
 
 .. image:: rata_wge_route_8.png
