@@ -5,7 +5,8 @@ The engine is verified at the top level by one self-checking testbench,
 ``tb/rata_wge_tb.sv``, written from the interface specification. Its expected
 results come from the reference model, ``model/wge_model.py``, which computes
 every tile bit for bit. The partitions are tested where they stand, inside the
-top.
+top, and one partition is also tested alone by its own testbench,
+``tb/wge_part_tb.sv``.
 
 Reference model
 ---------------
@@ -65,6 +66,78 @@ one and two blocks, in which each pack pays the X burst of its first chunk.
 
 At d = 2 a block takes 2,048 cycles by construction. The specification's bound
 of 1,100 cycles per block holds for d = 4, where a block takes 1,024 cycles.
+
+Partition testbench
+-------------------
+
+``tb/wge_part_tb.sv`` drives one ``wge_part`` at its ports as the top would.
+It sends dense beats from the partition cases in ``tests/cases/``, codes every
+beat onto the broadcast bus by the bus-invert rule of the specification, keeps
+the top's X and dY credit counters (with a register on the returned pulses, as
+at the top) and pulls announced drain beats at most once every two cycles.
+Unlike the top, it also sends a block's dY beats ahead of the block's X rows,
+which the credits allow and the dense beat order never does. The partition's
+wait for a full X block slot is therefore exercised at the first block after
+reset, at pack boundaries and at block boundaries.
+
+You select the beat order with ``+test``, the case with ``+case``
+(``part_mixed`` by default) and the partition index with ``+part``. Sign-off
+appends ``+period_ns``.
+
+==========  ================  =========  ================================================
+``+test``   ``+case``         ``+part``  what it exercises
+==========  ================  =========  ================================================
+``dense``   ``part_mixed``    0          the dense beat order at full rate, every drain
+                                         beat pulled as soon as it may be
+``x_late``  ``part_mixed``    5          each block's X beats behind 1 to 8 of its own
+                                         dY beats (8 for the first block), some own rows
+                                         split around further dY beats, X beats of all
+                                         64 features, random drain gaps of up to 1,200
+                                         cycles
+``x_late``  ``part_special``  2          the same order on NaN, infinities, signed zeros,
+                                         subnormals, ties and the largest values
+``random``  ``part_mixed``    7          random interleaving with idle cycles, other
+                                         partitions' X rows at random, one own row held
+                                         behind up to 8 dY beats in about half the
+                                         blocks, invert lines chosen at random, drain
+                                         gaps of up to 2,500 cycles, and ``rst_n``
+                                         asserted in mid-traffic after 15,000 cycles,
+                                         after which the case is sent again
+``random``  ``part_special``  3          random interleaving on the special values
+==========  ================  =========  ================================================
+
+Every run compares each drained FP32 value with the model's, in column order,
+and checks that ``dr_valid`` is 1 exactly two and three cycles after each pull
+and ``dr_data`` is 0 in every other cycle. It also checks that at most two
+announced beats wait to be pulled, that no credit pulse comes back for which
+no beat was sent, that the credits end at 2 and 8, and that the outputs are
+quiet in reset once the reset has had 12 cycles to act. A run stops at the
+first failure with ``BENCH FAIL``. It also fails when nothing moves for 10,144
+cycles (three blocks and 4,000 cycles) or when it exceeds its watchdog. Each
+run takes well under a second in Verilator.
+
+The testbench is registered as an extra bench in ``signoff/wge_part.toml``.
+Note that sign-off's bench check runs only the top's testbench, and the
+partition testbench runs in the coverage check. ``scripts/ci.sh`` therefore
+runs the partition's design, bench and coverage checks. All five runs pass.
+On their own they reach 269 of the 271 lines that sign-off counts in the
+partition, and miss the same two lines of the FP32 adder as the top's
+testbench.
+
+Each of these was seen to fail:
+
+* A copy of ``part_mixed`` with one expected value changed in its last bit.
+  The ``x_late`` run on partition 5 stopped with ``BENCH FAIL: pack 2 column
+  77 row 6 (tile row 46): drained 48cd9bf1, expected 48cd9bf0 (cycle
+  13688)``, and sign-off's coverage check failed on it.
+* A copy of the testbench that ignores the X credit, so that X rows overwrite
+  a slot still in use. Three ``random`` runs on partition 7 stopped on an
+  assertion in the partition's sequencer. With assertions left out, two
+  drained wrong values (``pack 1 column 48 row 0 (tile row 56): drained
+  c654db2d, expected c81ff7e5``) and one stopped on the progress check.
+* A copy that holds each block's X beats behind 9 of its dY beats, one more
+  than the dY credits. The ``x_late`` run on partition 5 stopped with
+  ``no progress for 10144 cycles; X credits 2, dY credits 0``.
 
 Formal proof
 ------------
@@ -156,16 +229,20 @@ outline, as it did with a frozen core set 7.8 um narrower.
 Known weaknesses
 ----------------
 
-The mutant draws of both levels pass their bars, but these mutants survive
-and no test at the ports can reach them:
+The mutant draws of both levels pass their bars. The partition's draw, run
+with the partition testbench (``signoff run signoff/wge_part.toml --only
+mutants``), catches 29 of 30 mutants and 19 of 20 in control logic. The
+``x_late`` run catches the two that the top's testbench alone leaves alive
+there, ``slot_full[0]`` inverted and the slot select's ``~read_slot`` stuck
+at 0. Sign-off counts an extra bench towards the mutant bars but not at a
+release, where the partition's draw stays at 28 of 30 and 18 of 20. These
+mutants survive:
 
-* The partition's check that a block's X slot is full before the block starts
-  (``slot_full``, the slot select and the new-block flag ``next_new_block`` in
-  the sequencer; the top's draw of the frozen RTL left the flag's condition
-  inverted alive). The dense beat order always delivers a block's X rows
-  before its first dY beat, so the check never decides anything when the top
-  drives the partition, and the bench reaches the partition only through the
-  top.
+* In the top's draw, the condition of the sequencer's new-block flag
+  (``next_new_block``) inverted. The top always delivers a block's X rows
+  before its first dY beat, so the X slot check decides nothing when the top
+  drives the partition. The partition testbench cannot join the top's draw,
+  because an extra bench must have the design's own top.
 * A bank read enable held at 1. It only adds reads whose data nothing uses,
   which changes power, not results.
 * The accumulate pipeline's busy flag inverted. It is ORed with the

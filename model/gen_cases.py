@@ -371,6 +371,69 @@ CASE_BUILDERS = (workload_case, padded_case, special_case, short_packs_case, emp
 FINITE_CASES = {"workload", "padded", "short_packs", "empty", "random", "small_a", "small_b"}
 
 
+# Partition cases
+
+@dataclass
+class DensePack:
+    kept: int
+    x_dense: list
+    dy_dense: list
+
+
+def pad_dense(kept, x_dense, dy_dense):
+    """Dense pack whose last block is filled with +0.0."""
+    fill = model.block_count(kept) * model.BLOCK_TOKENS - kept
+    return DensePack(kept, [row[:kept] + [X_ZERO] * fill for row in x_dense],
+                     [column[:kept] + [DY_ZERO] * fill for column in dy_dense])
+
+
+def random_dense(rng, kept):
+    x_dense = [[rng.choice(FINITE_X) for _ in range(kept)] for _ in range(model.ROWS)]
+    dy_dense = [[rng.choice(FINITE_DY) for _ in range(kept)] for _ in range(model.COLUMNS)]
+    return pad_dense(kept, x_dense, dy_dense)
+
+
+def sparse_special_dense(rng, kept):
+    def x_code():
+        roll = rng.randrange(400)
+        return rng.choice(JUNK_X) if roll < 1 else X_ZERO if roll < 20 else rng.choice(FINITE_X)
+
+    def dy_code():
+        roll = rng.randrange(400)
+        return rng.choice((0x7C, 0xFC, 0x7D, 0xFE)) if roll < 2 else DY_ZERO if roll < 20 else rng.choice(FINITE_DY)
+
+    x_dense = [[x_code() for _ in range(kept)] for _ in range(model.ROWS)]
+    dy_dense = [[dy_code() for _ in range(kept)] for _ in range(model.COLUMNS)]
+    return pad_dense(kept, x_dense, dy_dense)
+
+
+def check_mixed_values(tile):
+    values = {value for row in tile for value in row}
+    assert model.FP32_NAN in values and model.FP32_POS_INF in values and model.FP32_NEG_INF in values
+    assert sum(finite(value) for value in values) > 1000
+
+
+def part_mixed_case():
+    rng = random.Random(1111)
+    packs = [random_dense(rng, kept) for kept in (32, 16, 40, 0, 5)]
+    return Case("part_mixed", "Five packs of 32, 16, 40, 0 and 5 kept tokens on random finite operands: two whole "
+                "packs, a three-block pack ending in a short block, a pack with no kept token and a one-block pack "
+                "of 5 tokens.", packs)
+
+
+def part_special_case():
+    rng = random.Random(1212)
+    first = pad_dense(36, *special_dense_first(rng))
+    second = sparse_special_dense(rng, 20)
+    return Case("part_special", "A pack of 36 dense tokens built like the first pack of ``special`` (NaN, infinities, "
+                "signed zeros, subnormals, ties and the largest values, with a short third block), then a pack of 20 "
+                "tokens with NaN and infinite operands and zeros scattered at random.", [first, second],
+                {0: check_special_first, 1: check_mixed_values})
+
+
+PART_BUILDERS = (part_mixed_case, part_special_case)
+
+
 # Output
 
 def finite(bits):
@@ -426,14 +489,77 @@ def build(case, folder):
     }
 
 
-def readme(rows):
+def build_part(case, folder):
+    x_lines = []
+    dy_lines = []
+    drain = []
+    tiles = []
+    for pack in case.packs:
+        blocks = model.block_count(pack.kept)
+        assert len(pack.x_dense[0]) == len(pack.dy_dense[0]) == blocks * model.BLOCK_TOKENS
+        for b in range(blocks):
+            tokens = slice(model.BLOCK_TOKENS * b, model.BLOCK_TOKENS * (b + 1))
+            x_lines += [sum(code << (8 * t) for t, code in enumerate(row[tokens])) for row in pack.x_dense]
+            dy_lines += [sum(code << (8 * t) for t, code in enumerate(column[tokens])) for column in pack.dy_dense]
+
+        # Drain lines by partition, then column, row r in bits 32r+31 to 32r
+        tile = model.accumulate_tile(pack.x_dense, pack.dy_dense, DEPTH)
+        tiles.append(tile)
+        for p in range(8):
+            for j in range(model.COLUMNS):
+                drain.append(sum(tile[8 * p + r][j] << (32 * r) for r in range(8)))
+
+    for index, check in case.checks.items():
+        check(tiles[index])
+
+    all_finite = all(finite(value) for tile in tiles for row in tile for value in row)
+    blocks = [model.block_count(pack.kept) for pack in case.packs]
+    info = [len(case.packs), sum(blocks), len(x_lines), len(dy_lines), len(drain), DEPTH, int(all_finite), 0]
+    for pack, count in zip(case.packs, blocks):
+        info += [count, pack.kept]
+
+    folder.mkdir(parents=True, exist_ok=True)
+    write_lines(folder / "x.hex", 32, x_lines)
+    write_lines(folder / "dy.hex", 32, dy_lines)
+    write_lines(folder / "drn.hex", 64, drain)
+    write_lines(folder / "info.hex", 8, info)
+    return {"packs": len(case.packs), "blocks": sum(blocks), "pack_blocks": blocks, "x": len(x_lines),
+            "dy": len(dy_lines), "drain": len(drain), "finite": all_finite}
+
+
+def rst_table(header, lines):
+    table = [header] + lines
+    widths = [max(len(line[n]) for line in table) for n in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    text = [rule]
+    for n, line in enumerate(table):
+        text.append("  ".join(cell.ljust(width) for cell, width in zip(line, widths)).rstrip())
+        if n == 0:
+            text.append(rule)
+    text.append(rule)
+    return text
+
+
+def summaries(rows):
+    lines = []
+    for name, _, summary in rows:
+        lines.append(f"``{name}``")
+        lines.extend(textwrap.wrap(summary, 96, initial_indent="   ", subsequent_indent="   "))
+        lines.append("")
+    return lines
+
+
+def readme(rows, part_rows):
     lines = [
         "Test cases",
         "==========",
         "",
         "These folders are generated by ``python3 model/gen_cases.py`` from fixed seeds and must not be",
         "edited by hand. ``python3 model/gen_cases.py --check`` fails when a file here differs from what",
-        "the script writes. Every case is computed at d = 4.",
+        f"the script writes. Every case is computed at d = {DEPTH}, the depth set in ``rtl/wge_config.vh``.",
+        "",
+        "Top cases",
+        "---------",
         "",
         "Each folder holds the descriptors (``desc.hex``), the raw ingress beats (``ing.hex``), the",
         "expected drain beats (``drn.hex``) and the counts and flags that the testbench checks",
@@ -441,24 +567,32 @@ def readme(rows):
         "",
     ]
     header = ("case", "packs", "ingress beats", "blocks", "drain beats", "ERROR")
-    table = [header] + [(name, str(row["packs"]), str(row["beats"]), str(row["blocks"]), str(row["drain"]),
-                         f"0x{row['errors']:X}") for name, row, _ in rows]
-    widths = [max(len(line[n]) for line in table) for n in range(len(header))]
-    rule = "  ".join("=" * width for width in widths)
-    lines.append(rule)
-    for n, line in enumerate(table):
-        lines.append("  ".join(cell.ljust(width) for cell, width in zip(line, widths)).rstrip())
-        if n == 0:
-            lines.append(rule)
-    lines.append(rule)
+    lines += rst_table(header, [(name, str(row["packs"]), str(row["beats"]), str(row["blocks"]), str(row["drain"]),
+                                 f"0x{row['errors']:X}") for name, row, _ in rows])
     lines.append("")
     lines.append("The cases carry the following traffic.")
     lines.append("")
-    for name, _, summary in rows:
-        lines.append(f"``{name}``")
-        lines.extend(textwrap.wrap(summary, 96, initial_indent="   ", subsequent_indent="   "))
-        lines.append("")
-    return "\n".join(lines)
+    lines += summaries(rows)
+    lines += [
+        "Partition cases",
+        "---------------",
+        "",
+        "The ``part_`` folders feed the partition testbench, ``tb/wge_part_tb.sv``, which sends dense",
+        "beats straight to one partition. ``x.hex`` holds 64 X beats for each block (features 0 to 63)",
+        "and ``dy.hex`` 128 dY beats for each block (features 0 to 127), blocks in pack order, token t",
+        "in bits 8t+7 to 8t, short blocks filled with +0.0. ``drn.hex`` holds 1,024 lines for each pack,",
+        "the 128 columns of partition 0 followed by those of partitions 1 to 7, with row r of the",
+        "partition in bits 32r+31 to 32r, so that a run can test any partition index. ``info.hex`` holds",
+        "the numbers of packs, blocks and lines, the depth and a flag that is 1 when every expected",
+        "value is finite, followed by the blocks and kept tokens of each pack.",
+        "",
+    ]
+    header = ("case", "packs", "blocks", "X beats", "dY beats", "drain lines")
+    lines += rst_table(header, [(name, str(row["packs"]), " ".join(str(count) for count in row["pack_blocks"]),
+                                 str(row["x"]), str(row["dy"]), str(row["drain"])) for name, row, _ in part_rows])
+    lines.append("")
+    lines += summaries(part_rows)
+    return "\n".join(lines[:-1]) + "\n"
 
 
 def generate(target):
@@ -471,7 +605,16 @@ def generate(target):
               f"{row['blocks']} blocks {row['pack_blocks']}, {row['drain']} drain beats, "
               f"ERROR 0x{row['errors']:X}, finite {int(row['finite'])}", flush=True)
         rows.append((case.name, row, case.summary))
-    (target / "README.rst").write_text(readme(rows))
+
+    part_rows = []
+    for builder in PART_BUILDERS:
+        case = builder()
+        print(f"{case.name}: computing {len(case.packs)} packs for all 8 partitions", flush=True)
+        row = build_part(case, target / case.name)
+        print(f"{case.name}: {row['blocks']} blocks {row['pack_blocks']}, {row['x']} X beats, {row['dy']} dY beats, "
+              f"{row['drain']} drain lines, finite {int(row['finite'])}", flush=True)
+        part_rows.append((case.name, row, case.summary))
+    (target / "README.rst").write_text(readme(rows, part_rows))
 
 
 def compare(fresh, committed):

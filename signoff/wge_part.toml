@@ -48,3 +48,15 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched into the placed netlist by the flow; functional mode holds scan_en and test_mode at 0"
+
+[[extra_bench]]
+top = "wge_part_tb"
+files = ["tb/wge_part_tb.sv"]
+inc = ["rtl"]
+plusargs = [
+    "+test=dense +part=0",
+    "+test=x_late +part=5 +seed=1",
+    "+test=x_late +part=2 +case=part_special +seed=2",
+    "+test=random +part=7 +seed=3 +invert=random +reset_at=15000",
+    "+test=random +part=3 +case=part_special +seed=4",
+]
