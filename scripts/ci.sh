@@ -37,7 +37,7 @@ step model python3 -m pytest -q model/
 step cases python3 model/gen_cases.py --check
 
 # Run the partition testbench, which sign-off runs only in its coverage check
-step part_bench signoff run signoff/wge_part.toml --only design,bench,coverage --out $out/part_bench
+step part_bench signoff run signoff/wge_part.toml --only design,bench,coverage -j 4 --out $out/part_bench
 
 # Check the flow's own scripts
 step scripts python3 -m pytest -q scripts/
