@@ -230,8 +230,7 @@ Known weaknesses
 ----------------
 
 The mutant draws of both levels pass their bars. The partition's draw, run
-with the partition testbench (``signoff run signoff/wge_part.toml --only
-mutants``), catches 29 of 30 mutants and 19 of 20 in control logic. The
+with the partition testbench (run ``wge_part_signoff_4``), catches 29 of 30 mutants and 19 of 20 in control logic. The
 ``x_late`` run catches the two that the top's testbench alone leaves alive
 there, ``slot_full[0]`` inverted and the slot select's ``~read_slot`` stuck
 at 0. Sign-off counts an extra bench towards the mutant bars but not at a
