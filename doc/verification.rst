@@ -244,9 +244,13 @@ mutants survive:
   because an extra bench must have the design's own top.
 * A bank read enable held at 1. It only adds reads whose data nothing uses,
   which changes power, not results.
-* The accumulate pipeline's busy flag inverted. It is ORed with the
-  sequencer's own busy flag, which covers the same cycles at the drain's
-  start.
+* The accumulate pipeline's busy flag inverted. The drain starts once the
+  sequencer's and the accumulate pipeline's busy flags are both low. With the
+  flag inverted, it starts in the last few cycles in which the accumulate
+  pipeline still writes back, and never later. The drain reads column 0
+  first, whose last update landed a block earlier, and reaches columns 124
+  to 127, the last ones written, more than 100 cycles later. No output
+  changes, but no proof of that was run.
 * A bit of the broadcast encoder's toggle count stuck at 1. It changes which
   segments are inverted, but every partition decodes the same data. The
   formal proof of the toggle bound catches it; the testbench cannot see the
