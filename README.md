@@ -37,8 +37,8 @@ run column names the record in `runs/` that made the figure.
 | routing layers | M1 to M6 partition, M1 to M7 top | partition routed on M1 to M6, 0 violations; top routed on M2 to M7, 0 violations (0 left by the router after 25 passes) | `wge_part_signoff_3`, `rata_wge_route_8` |
 | scan | 2 chains a partition, 18 at the top | partition: 2,129 and 2,130 flops shift; top: all 18 chains traced and shifted on the final database, with the partition's final netlist in each instance | `scripts/own_checks.sh` on the final databases of `rata_wge_route_8` |
 | bench, coverage, mutants | all pass | top testbench 12 of 12 runs pass, partition testbench 5 of 5; 99.3% lines, 99.3% branches; partition mutants 96.7% and 95% with both testbenches (93.3% and 90% by the top's testbench alone, which binds at a release) | `wge_part_signoff_4` |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS (27 checks, lock compared) on a clean build of the committed flow at the frozen outline, again with the partition testbench added; earlier from `make signoff` in a fresh clone (28 passed, lock compared) | `wge_part_signoff_3`, `wge_part_signoff_4`, `clean_build_1` |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN (28 passed; open: goals, the locked throughput bound, which is the figure for depth 4, listed in `signoff/pending`): electrical (worst slew 263.3 ps against 320 ps), routing (0 violations, shorts and opens), lvs (0 shorts, 0 opens), drc (0 violations), slack (setup +7.5 ps, hold +1.8 ps), ir, power, clocks, crossings, structure, equiv, rtl, gatesim and 15 more pass | `rata_wge_route_8` |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS (27 checks, lock compared) on a clean build of the committed flow at the frozen outline, again with the partition testbench added; again from `make signoff` in a fresh clone (28 passed, lock compared) | `wge_part_signoff_3`, `wge_part_signoff_4`, `clean_build_2` |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN (28 passed; open: goals, the locked throughput bound, which is the figure for depth 4, listed in `signoff/pending`): electrical (worst slew 263.3 ps against 320 ps), routing (0 violations, shorts and opens), lvs (0 shorts, 0 opens), drc (0 violations), slack (setup +7.5 ps, hold +1.8 ps), ir, power, clocks, crossings, structure, equiv, rtl, gatesim and 15 more pass  The same in a fresh clone built from the committed files. | `rata_wge_route_8`, `clean_build_2` |
 
 Figures that involve the register files and SRAMs rest on their
 typical-only abstract views and are estimates.
@@ -70,9 +70,12 @@ view's (+20.7 ps at the slow corner where flat timing reads +6.3 ps), and
 flat timing judges those paths. Every stage of both levels in the build
 folder matches the committed files (`make THREADS=8 handoff` skips them
 all).
-`make THREADS=8 signoff` ran before in a fresh clone with an empty build
-folder (`runs/clean_build_1.rst`): it built both levels from the RTL to GDS
-and the hand-off views in 2 h 40 min and gave SIGNOFF PASS on the partition.
+`make THREADS=8 handoff` and then `make THREADS=8 signoff` in a fresh clone
+with an empty build folder (`runs/clean_build_2.rst`) built both levels from the RTL to GDS and the
+hand-off views in 2 h 56 min, with the same DEF, netlists, views and SPEF as
+the working build and the same GDS apart from its timestamps. It gave SIGNOFF
+PASS on the partition, SIGNOFF OPEN on the top with only the goal open, and
+all six of the project's own checks passed.
 
 **RTL freeze.** The RTL is frozen at commit `750ca2f` ("Free a drain slot one
 cycle after it leaves"). A later RTL change needs a reason from a report, a
