@@ -59,9 +59,11 @@ Sign-off and own checks
     SIGNOFF OPEN rata_wge (not signed off): 29 passed; open: goals;
     not applicable: frozen, antenna, rebuilt, faults
 
-Both compared the lock (lock: 2 of 2 items). Each counts one check more than the working build's runs, because without ``--record`` the record check compares the figures with ``runs/signoff.csv`` (18 of 18 at the top) instead of writing them. The top's only open item is
-the locked throughput bound, which is the figure for depth 4 and stays in
-``signoff/pending``.
+Both compared the lock (lock: 2 of 2 items). Each counts one check more than
+the working build's runs, because without ``--record`` the record check
+compares the figures with ``runs/signoff.csv`` (18 of 18 at the top) instead
+of writing them. The top's only open item is the locked throughput bound,
+which is the figure for depth 4 and stays in ``signoff/pending``.
 
 =====================  ===================  ===================
 figure                 clean build          working build
