@@ -117,9 +117,10 @@ cycles (three blocks and 4,000 cycles) or when it exceeds its watchdog. Each
 run takes well under a second in Verilator.
 
 The testbench is registered as an extra bench in ``signoff/wge_part.toml``.
-Note that sign-off's bench check runs only the top's testbench, and the
-partition testbench runs in the coverage check. ``scripts/ci.sh`` therefore
-runs the partition's design, bench and coverage checks. All five runs pass.
+Note that sign-off's bench and gate-level checks run only the top's
+testbench. The partition testbench runs in the coverage and mutant checks,
+so ``scripts/ci.sh`` runs the partition's design, bench and coverage
+checks. All five runs pass.
 On their own they reach 269 of the 271 lines that sign-off counts in the
 partition, and miss the same two lines of the FP32 adder as the top's
 testbench.
