@@ -120,7 +120,8 @@ The testbench is registered as an extra bench in ``signoff/wge_part.toml``.
 Note that sign-off's bench and gate-level checks run only the top's
 testbench. The partition testbench runs in the coverage and mutant checks,
 so ``scripts/ci.sh`` runs the partition's design, bench and coverage
-checks. All five runs pass.
+checks. All five runs pass. On the gate level, ``scripts/part_gate_bench.sh``
+runs the same five runs on the partition's final netlist (see Own checks).
 On their own they reach 269 of the 271 lines that sign-off counts in the
 partition, and miss the same two lines of the FP32 adder as the top's
 testbench.
@@ -159,6 +160,13 @@ script                           check
 ``scripts/xcheck.sh``            Icarus run of the RTL from an all-X state with
                                  both resets at their minimum lengths: no
                                  control output is X or Z afterwards
+``scripts/part_gate_bench.sh``   the partition testbench's five runs, as
+                                 ``signoff/wge_part.toml`` lists them, on the
+                                 partition's final netlist in Verilator, each
+                                 from three random starts and from all ones,
+                                 with the kit's cell models (written for
+                                 Verilator by ``tb/gate/kit_cells.py``) and
+                                 the register files' models
 ``scripts/scan_shift.sh``        traces every chain of a stitched netlist and
                                  shifts patterns through it with
                                  ``test_mode`` and ``scan_en`` at 1
@@ -200,7 +208,11 @@ is needed, because the constraints set no limit on clock-path slew and
 sign-off's clocks check measures the slew at every register's clock pin.
 
 Each was run once on a damaged input and failed: ``xcheck.sh`` on a copy of
-the core registers without the enable's reset, ``scan_shift.sh`` on netlists
+the core registers without the enable's reset, ``part_gate_bench.sh`` on a
+copy of the partition's final netlist with one ``XNOR2`` of lane 0's FP32
+adder (``_41314_``, on ``exponent_up_two[1]``) made an ``XOR2`` (0 of 20
+runs passed; the ``dense`` run drained ``c4ae3208`` where the model expects
+``c5b76208``), ``scan_shift.sh`` on netlists
 with a cut, a swapped and a disabled chain, ``vt_share.py`` with its limit set
 below the measured share, and ``check_floorplan.tcl`` on databases with a
 macro turned R90, a pin on the north edge, a wire on M7, a cut chain, a

@@ -16,7 +16,7 @@ step() {
     echo "== $name: $*"
     if "$@" > $out/$name.log 2>&1; then
         echo "== $name: pass"
-        grep -hE "^(flat_timing|scan_shift|xcheck|SLVT|  pass  utilization|part|top|engine)" $out/$name.log | tail -6
+        grep -hE "^(flat_timing|scan_shift|xcheck|part_gate_bench|SLVT|  pass  utilization|part|top|engine)" $out/$name.log | tail -6
         passed=$((passed + 1))
     else
         echo "== $name: FAIL (log $out/$name.log)"
@@ -38,6 +38,7 @@ step scan_part scripts/scan_shift.sh wge_part --odb build/wge_part/6_final.odb
 step scan_top scripts/scan_shift.sh rata_wge --odb build/rata_wge/6_final.odb \
     --part-netlist build/wge_part/6_final.v
 step xcheck scripts/xcheck.sh
+step part_gate_bench scripts/part_gate_bench.sh --netlist build/wge_part/6_final.v --jobs 4
 step part_floorplan env CHECK_ODB=build/wge_part/6_final.odb \
     openroad -exit -no_init -no_splash -threads 4 scripts/check_floorplan.tcl
 step vt_share python3 scripts/vt_share.py --part build/wge_part/6_final.odb --top build/rata_wge/6_final.odb
