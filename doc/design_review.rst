@@ -113,7 +113,9 @@ run that covers it. A second review of the design added the cases S1 to S3.
        assertion), the four-state Icarus run, and gate simulation from random
        starts (sign-off gatesim passes at both levels, runs
        ``wge_part_signoff_3``, ``rata_wge_repair_1``, ``rata_wge_route_7`` and
-       ``rata_wge_route_8``).
+       ``rata_wge_route_8``), and the partition testbench's five runs on the
+       partition's final netlist from three random starts and from all ones
+       (``scripts/part_gate_bench.sh``, 20 of 20 pass).
    * - R10
      - medium
      - Data differing in 16 of 32 bits with the invert line at 1 toggled 17 of
@@ -121,7 +123,11 @@ run that covers it. A second review of the design added the cases S1 to S3.
        lines.
      - The invert decision counts the invert line, and the header is a fifth
        coded segment. The worst case is 69 of 142 lines.
-     - Formal proof of the encoder's toggle bound and of decode(encode(x)) = x.
+     - Formal proof of the encoder's toggle bound and of decode(encode(x)) = x,
+       and an RTL assertion in the broadcast that checks the same bounds on
+       the bus registers in every cycle of every bench run (all 12 top runs
+       pass with it). With bit 5 of every encoder's toggle count held at 1,
+       the ``workload`` run stops on it after 132 ns.
    * - R11
      - medium
      - A partition outline sized at 53% from the first synthesis lands at 59 to

@@ -147,6 +147,9 @@ Formal proof
 ``formal/bus_invert.sby`` proves with SymbiYosys, for the broadcast encoder,
 that decoding returns the data and that no beat toggles more than 16 of a data
 segment's 33 lines, 4 of the header's 9 lines, or 69 of the bus's 142 lines.
+The broadcast (``rtl/top/wge_top_broadcast.v``) also asserts these bounds on
+its bus registers in every cycle once a reset has armed its checks, so every
+bench run checks them on the bus that the partitions see.
 
 Own checks
 ----------
@@ -266,8 +269,11 @@ mutants survive:
   changes, but no proof of that was run.
 * A bit of the broadcast encoder's toggle count stuck at 1. It changes which
   segments are inverted, but every partition decodes the same data. The
-  formal proof of the toggle bound catches it; the testbench cannot see the
-  bus.
+  formal proof of the toggle bound catches it, and so does the broadcast's
+  RTL assertion of the same bounds: with bit 5 of every encoder's count held
+  at 1, the ``workload`` run stops on it after 132 ns. Sign-off simulates its
+  mutants on the RTL as Yosys reads it, without assertions, so the draw
+  still counts it as a survivor.
 
 The top's clock-tree stage did not repeat run to run while it ended with an
 ``optimize_mirroring`` after its repairs: four runs on one placed database

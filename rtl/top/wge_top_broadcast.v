@@ -156,4 +156,35 @@ module wge_top_broadcast (
     end
   end
 
+  // Toggle bound of the bus coding: from one cycle to the next, the bus lines
+  // toggle at most 16 of a data segment's 33, 4 of the header's 9 and 69 of
+  // all 142 (the four segments, the header and bc_valid)
+  reg [141:0] bus_before;
+  reg [7:0]   bus_toggles;
+  reg [7:0]   segment_toggles;
+  integer     segment;
+  integer     line;
+
+  always @(posedge clk) begin
+    if (reset_seen && !rst) begin
+      bus_toggles = 8'd0;
+      for (segment = 0; segment < 4; segment = segment + 1) begin
+        segment_toggles = {7'd0, bc_dinv[segment] ^ bus_before[128 + segment]};
+        for (line = 0; line < 32; line = line + 1) begin
+          segment_toggles = segment_toggles + {7'd0, bc_data[32*segment + line] ^ bus_before[32*segment + line]};
+        end
+        assert (segment_toggles <= 8'd16);
+        bus_toggles = bus_toggles + segment_toggles;
+      end
+      segment_toggles = {7'd0, bc_hinv ^ bus_before[140]};
+      for (line = 0; line < 8; line = line + 1) begin
+        segment_toggles = segment_toggles + {7'd0, bc_head[line] ^ bus_before[132 + line]};
+      end
+      assert (segment_toggles <= 8'd4);
+      bus_toggles = bus_toggles + segment_toggles + {7'd0, bc_valid ^ bus_before[141]};
+      assert (bus_toggles <= 8'd69);
+    end
+    bus_before <= {bc_valid, bc_hinv, bc_head, bc_dinv, bc_data};
+  end
+
 endmodule

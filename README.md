@@ -79,7 +79,11 @@ all six of the project's own checks passed.
 
 **RTL freeze.** The RTL is frozen at commit `750ca2f` ("Free a drain slot one
 cycle after it leaves"). A later RTL change needs a reason from a report, a
-review finding or a failing test. The outlines are fixed from here on:
+review finding or a failing test. One change has been made since: the
+broadcast's assertion of the bus coding's toggle bounds, which the review
+finding on bus-invert coding calls for as its bench cover. Synthesis drops
+assertions, and the top's netlist from the changed RTL equals the frozen one
+byte for byte. The outlines are fixed from here on:
 
 | level | die | core |
 |---|---|---|
