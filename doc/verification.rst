@@ -321,10 +321,12 @@ assertions are therefore armed only at the end of a reset of at least eight
 cycles.
 
 ``scripts/own_checks.sh`` ran as one script on the final databases of run
-``rata_wge_route_8``, its flat timing after that run's top sign-off had
-written its netlist and parasitics. All six checks pass. The partition's
+``rata_wge_route_8`` (run ``own_checks_1``), its flat timing again alone
+after the top's sign-off ``rata_wge_signoff_1`` had written its netlist and
+parasitics. All seven checks pass. The partition's
 scan shift passes through its 2 chains and the top's through all 18. The
-four-state run passes, and the partition's floorplan check reads 52.2%. The
+four-state run passes, the partition testbench passes all 20 of its runs on
+the partition's final netlist, and the partition's floorplan check reads 52.2%. The
 SLVT share is 0.17% in the partition, 0.25% at the top and 0.18% over the
 engine. Flat timing reads setup +7.5 ps in ``func`` at the slow corner, the
 same as sign-off through the partition's views, and hold +6.3 ps at the slow

@@ -32,13 +32,13 @@ run column names the record in `runs/` that made the figure.
 | top outline | about 2:1, channels at most 12 um | 559.656 x 279.450 um (2.003:1), channels 11.856 to 11.904 um | `rata_wge_place_2` |
 | partition outline | fixed at RTL freeze | die 130.464 x 87.480 um (11,413 um2), core 128.736 x 85.320 um (10,984 um2) | `wge_part_route_2` |
 | IR drop at 1.25 x peak, each rail | 3% (2.1% top, 0.3% partition) | partition 0.259% VDD / 0.241% VSS at its workload power (sign-off ir, fed at its pins); top 1.872% VDD / 1.870% VSS (sign-off ir, fed at the bumps, 427.6 mW at TT) | `wge_part_signoff_3`, `rata_wge_route_8` |
-| SLVT share | under 32% of cells | 0.17% partition, 0.25% top, 0.18% over the engine | `scripts/own_checks.sh` on the final databases of `rata_wge_route_8` |
+| SLVT share | under 32% of cells | 0.17% partition, 0.25% top, 0.18% over the engine | `own_checks_1` (`scripts/own_checks.sh` on the final databases of `rata_wge_route_8`) |
 | cells | about 215,000 placed | 268,178 (8 x 29,480 partition cells and 32,338 top cells, routed) | `sizing`, `wge_part_signoff_3`, `rata_wge_route_8` |
 | routing layers | M1 to M6 partition, M1 to M7 top | partition routed on M1 to M6, 0 violations; top routed on M2 to M7, 0 violations (0 left by the router after 25 passes) | `wge_part_signoff_3`, `rata_wge_route_8` |
-| scan | 2 chains a partition, 18 at the top | partition: 2,129 and 2,130 flops shift; top: all 18 chains traced and shifted on the final database, with the partition's final netlist in each instance | `scripts/own_checks.sh` on the final databases of `rata_wge_route_8` |
-| bench, coverage, mutants | all pass | top testbench 12 of 12 runs pass, partition testbench 5 of 5; 99.3% lines, 99.3% branches; partition mutants 96.7% and 95% with both testbenches (93.3% and 90% by the top's testbench alone, which binds at a release) | `wge_part_signoff_4` |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS (27 checks, lock compared) on a clean build of the committed flow at the frozen outline, again with the partition testbench added; again from `make signoff` in a fresh clone (28 passed, lock compared) | `wge_part_signoff_3`, `wge_part_signoff_4`, `clean_build_2` |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN (28 passed; open: goals, the locked throughput bound, which is the figure for depth 4, listed in `signoff/pending`): electrical (worst slew 263.3 ps against 320 ps), routing (0 violations, shorts and opens), lvs (0 shorts, 0 opens), drc (0 violations), slack (setup +7.5 ps, hold +1.8 ps), ir, power, clocks, crossings, structure, equiv, rtl, gatesim and 15 more pass  The same in a fresh clone built from the committed files. | `rata_wge_route_8`, `clean_build_2` |
+| scan | 2 chains a partition, 18 at the top | partition: 2,129 and 2,130 flops shift; top: all 18 chains traced and shifted on the final database, with the partition's final netlist in each instance | `own_checks_1` (`scripts/own_checks.sh` on the final databases of `rata_wge_route_8`) |
+| bench, coverage, mutants | all pass | top testbench 12 of 12 runs pass, partition testbench 5 of 5; 99.3% lines, 99.3% branches; partition mutants 96.7% and 95% with both testbenches (93.3% and 90% by the top's testbench alone, which binds at a release); top mutants 96.7% and 95%; the partition testbench on the partition's final netlist: 20 of 20 runs (5 runs, each from 3 random starts and from all ones) | `wge_part_signoff_5`, `rata_wge_signoff_1`, `own_checks_1` |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS (27 checks, lock compared) on a clean build of the committed flow at the frozen outline, again with the partition testbench added; again from `make signoff` in a fresh clone (28 passed, lock compared); again after the broadcast's toggle-bound assertion (27 passed) | `wge_part_signoff_3`, `wge_part_signoff_4`, `clean_build_2`, `wge_part_signoff_5` |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN (28 passed; open: goals, the locked throughput bound, which is the figure for depth 4, listed in `signoff/pending`): electrical (worst slew 263.3 ps against 320 ps), routing (0 violations, shorts and opens), lvs (0 shorts, 0 opens), drc (0 violations), slack (setup +7.5 ps, hold +1.8 ps), ir, power, clocks, crossings, structure, equiv, rtl, gatesim and 15 more pass. The same in a fresh clone built from the committed files, and again after the broadcast's toggle-bound assertion. | `rata_wge_route_8`, `clean_build_2`, `rata_wge_signoff_1` |
 
 Figures that involve the register files and SRAMs rest on their
 typical-only abstract views and are estimates.
@@ -46,18 +46,19 @@ typical-only abstract views and are estimates.
 The design is not signed off. The partition `wge_part` is signed off: a
 clean build of the committed flow at the frozen outline gives SIGNOFF PASS
 (`runs/wge_part_signoff_3.rst`), and the top is built from that partition.
-The top's latest whole sign-off run (`runs/rata_wge_route_8.rst`) reads
+The top's latest whole sign-off run (`runs/rata_wge_signoff_1.rst`, on the
+layout of `runs/rata_wge_route_8.rst`) reads
 SIGNOFF OPEN: every check passes except the goal on throughput, which stays
 open because the locked bound of 1,100 cycles per block is the figure for
 lane depth 4 and the engine is built at depth 2 (goals, below). Routing, lvs
 and drc read 0 violations, timing passes in both modes at every corner
 (setup +7.5 ps, hold +1.8 ps), the worst slew is 263.3 ps against 320 ps,
-and the IR drop is 1.872% against 2.1%. The project's own checks pass on the
-same databases, flat timing across both levels included (setup +7.5 ps,
-hold +6.3 ps slow and +1.8 ps fast).
+and the IR drop is 1.872% against 2.1%. The project's seven own checks pass
+on the same databases (`runs/own_checks_1.rst`), flat timing across both
+levels included (setup +7.5 ps, hold +6.3 ps slow and +1.8 ps fast).
 
-That run built the top again from global routing after two changes. The
-seventh top had failed sign-off's electrical check on 24 load pins of one
+The eighth top's run (`runs/rata_wge_route_8.rst`) built the top again from
+global routing after two changes. The seventh top had failed sign-off's electrical check on 24 load pins of one
 net (336.1 ps against 320 ps), which the global-route estimate had read at
 226 ps; every slew repair at global route now keeps a 38% margin. And the
 partition's and the top's timing views now come with early copies for hold
@@ -120,6 +121,7 @@ ABC, KLayout, and Python 3.11 with pytest. The ASAP7 kit must be in
 | `make top-ir-placed` | the top's static IR estimate from the bump map on the placed database |
 | `scripts/xcheck.sh` | four-state Icarus run: no control output is unknown after reset |
 | `scripts/scan_shift.sh` | shifts patterns through every scan chain of a stitched netlist |
+| `scripts/part_gate_bench.sh` | the partition testbench's five runs on the partition's final netlist in Verilator, each from three random starts and from all ones |
 | `python3 scripts/vt_share.py` | SLVT share of each level and of the whole engine |
 | `python3 model/gen_cases.py` | regenerates the testbench cases in `tests/cases/` |
 
