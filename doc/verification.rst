@@ -242,6 +242,40 @@ the same way. The partition's
 floorplan stage stops when the netlist needs a larger core than the frozen
 outline, as it did with a frozen core set 7.8 um narrower.
 
+Planted faults
+--------------
+
+Three of these failures are repeated by sign-off's faults check at every
+whole run, which plants each fault in a copy of the project and its build
+and requires a test that passes on a clean copy to fail on it. The faults
+are in ``tests/cases/faults/``, listed as ``[[fault]]`` entries:
+
+===========================  ===========================================  =========================
+fault                        planted                                      must fail
+===========================  ===========================================  =========================
+``bus_invert_count_bit``     bit 5 of every bus-invert encoder's toggle   the top's bench (the
+                             count held at 1                              broadcast's assertion)
+``core_regs_enable_reset``   the core registers' enable no longer         ``scripts/xcheck.sh``
+                             cleared by the reset
+``gate_adder_xor``           the first ``XNOR2`` of lane 0's FP32 adder   ``scripts/part_gate_bench.sh``
+                             in the partition's final netlist made an
+                             ``XOR2``
+===========================  ===========================================  =========================
+
+The first two are in ``signoff/rata_wge.toml`` and need only the sources,
+so ``scripts/ci.sh`` runs them with the top's function checks; in run
+``signoff run signoff/rata_wge.toml --only faults`` both were caught (the
+``workload`` run stopped on the assertion, and ``xcheck.sh`` printed
+``xcheck: FAILED``), in 164 s. The third is in ``signoff/wge_part.toml`` and
+needs the partition's final netlist, so it runs only with a built
+partition: ``signoff run signoff/wge_part.toml --only faults`` caught it
+(``part_gate_bench: FAILED``) in a run of 316 s. A changed last bit of an
+expected value of ``part_mixed`` was also tried in that run, as a fault for the
+coverage check, which runs the partition testbench: the ``dense`` run
+failed on it (``drained 45f918d9, expected 45f918d8``), but the faults check
+counts a run that fails inside the coverage check as an error of that
+check, not as a failed item, so it is not listed.
+
 Known weaknesses
 ----------------
 

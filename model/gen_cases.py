@@ -20,6 +20,9 @@ CASES = ROOT / "tests" / "cases"
 # Lane depth as built, read from the RTL's configuration
 DEPTH = int(re.search(r"`define\s+WGE_DEPTH\s+(\d+)", (ROOT / "rtl" / "wge_config.vh").read_text())[1])
 
+# Planted faults for sign-off's faults check live beside the cases and are not generated
+FAULTS = "faults"
+
 FINITE_X = [code for code in range(256) if model.e4m3_finite(code)]
 FINITE_DY = [code for code in range(256) if model.e5m2_finite(code)]
 NONZERO_X = [code for code in FINITE_X if code & 0x7F]
@@ -558,6 +561,10 @@ def readme(rows, part_rows):
         "edited by hand. ``python3 model/gen_cases.py --check`` fails when a file here differs from what",
         f"the script writes. Every case is computed at d = {DEPTH}, the depth set in ``rtl/wge_config.vh``.",
         "",
+        f"``{FAULTS}/`` is the exception: it holds the faults that sign-off's faults check plants in a copy",
+        "of the project (``[[fault]]`` in ``signoff/*.toml``), written by hand, and the script neither",
+        "writes nor compares it.",
+        "",
         "Top cases",
         "---------",
         "",
@@ -619,7 +626,8 @@ def generate(target):
 
 def compare(fresh, committed):
     names = {path.relative_to(fresh) for path in fresh.rglob("*") if path.is_file()}
-    present = {path.relative_to(committed) for path in committed.rglob("*") if path.is_file()} if committed.is_dir() else set()
+    present = {path.relative_to(committed) for path in committed.rglob("*")
+               if path.is_file() and path.relative_to(committed).parts[0] != FAULTS} if committed.is_dir() else set()
     problems = []
     for name in sorted(names | present):
         if name not in present:

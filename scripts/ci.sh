@@ -27,8 +27,8 @@ step() {
 }
 
 # Start the function checks, which take longest, in the background
-echo "== function: signoff run --only lock,design,bench,coverage,mutants (background)"
-signoff run signoff/rata_wge.toml --only lock,design,bench,coverage,mutants -j 4 \
+echo "== function: signoff run --only lock,design,bench,coverage,mutants,faults (background)"
+signoff run signoff/rata_wge.toml --only lock,design,bench,coverage,mutants,faults -j 4 \
     --out $out/function > $out/function.log 2>&1 &
 function_job=$!
 

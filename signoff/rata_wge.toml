@@ -101,3 +101,13 @@ scheme = "qualified"
 from = ["u_core_regs.read_value"]
 to = ["u_apb.prdata"]
 reason = "held by the core while acknowledge is high; the APB side takes it only on its synchronised acknowledge"
+
+# Faults planted in a copy of the project, each of which a test must catch
+[[fault]]
+patch = "tests/cases/faults/bus_invert_count_bit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/core_regs_enable_reset.patch"
+command = "scripts/xcheck.sh"
+says = "xcheck: FAILED"

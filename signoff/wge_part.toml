@@ -60,3 +60,11 @@ plusargs = [
     "+test=random +part=7 +seed=3 +invert=random +reset_at=15000",
     "+test=random +part=3 +case=part_special +seed=4",
 ]
+
+# Faults planted in a copy of the project, each of which a test must catch
+[[fault]]
+name = "gate_adder_xor"
+build = "tests/cases/faults/gate_adder_xor.sh"
+needs = ["build/wge_part/6_final.v"]
+command = "scripts/part_gate_bench.sh --jobs 4"
+says = "part_gate_bench: FAILED"

@@ -107,7 +107,7 @@ ABC, KLayout, and Python 3.11 with pytest. The ASAP7 kit must be in
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (about 10 minutes): model tests, tests of the flow's own scripts, case check, the partition testbench (`signoff run signoff/wge_part.toml --only design,bench,coverage`), encoder proof, `signoff run --only lock,design,bench,coverage,mutants` on the top, partition flow through placement with the floorplan and scan check, top synthesis, and `signoff run --early` on both levels |
+| `make ci` | the test command (about 10 minutes): model tests, tests of the flow's own scripts, case check, the partition testbench (`signoff run signoff/wge_part.toml --only design,bench,coverage`), encoder proof, `signoff run --only lock,design,bench,coverage,mutants,faults` on the top, partition flow through placement with the floorplan and scan check, top synthesis, and `signoff run --early` on both levels |
 | `make part-place` | synthesis, floorplan, grid, scan and placement of `wge_part` into `build/wge_part/` |
 | `make part-final` | the partition on to clock tree, routing, fill, GDS, extracted timing and its views for the top |
 | `make top-place` | the top with eight routed partitions through detailed placement, into `build/rata_wge/` |
