@@ -41,3 +41,4 @@ rata_wge_route_8,sign-off (extracted),7.5,0,1.8,,0,4860.0
 wge_part_signoff_5,sign-off (extracted),23.2,0,5.6,,0,4090.3
 rata_wge_signoff_1,sign-off (extracted),7.5,0,1.8,,0,4860.0
 wge_part_signoff_6,sign-off (extracted),23.2,0,5.6,,0,4090.3
+rata_wge_signoff_2,sign-off (extracted),7.5,0,1.8,,0,4860.0

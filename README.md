@@ -37,8 +37,8 @@ run column names the record in `runs/` that made the figure.
 | routing layers | M1 to M6 partition, M1 to M7 top | partition routed on M1 to M6, 0 violations; top routed on M2 to M7, 0 violations (0 left by the router after 25 passes) | `wge_part_signoff_3`, `rata_wge_route_8` |
 | scan | 2 chains a partition, 18 at the top | partition: 2,129 and 2,130 flops shift; top: all 18 chains traced and shifted on the final database, with the partition's final netlist in each instance | `own_checks_1` (`scripts/own_checks.sh` on the final databases of `rata_wge_route_8`) |
 | bench, coverage, mutants | all pass | top testbench 12 of 12 runs pass, partition testbench 5 of 5; 99.3% lines, 99.3% branches; partition mutants 96.7% and 95% with both testbenches (93.3% and 90% by the top's testbench alone, which binds at a release); top mutants 96.7% and 95%; the partition testbench on the partition's final netlist: 20 of 20 runs (5 runs, each from 3 random starts and from all ones) | `wge_part_signoff_5`, `rata_wge_signoff_1`, `own_checks_1` |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS (27 checks, lock compared) on a clean build of the committed flow at the frozen outline, again with the partition testbench added; again from `make signoff` in a fresh clone (28 passed, lock compared); again after the broadcast's toggle-bound assertion (27 passed) | `wge_part_signoff_3`, `wge_part_signoff_4`, `clean_build_2`, `wge_part_signoff_5` |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN (28 passed; open: goals, the locked throughput bound, which is the figure for depth 4, listed in `signoff/pending`): electrical (worst slew 263.3 ps against 320 ps), routing (0 violations, shorts and opens), lvs (0 shorts, 0 opens), drc (0 violations), slack (setup +7.5 ps, hold +1.8 ps), ir, power, clocks, crossings, structure, equiv, rtl, gatesim and 15 more pass. The same in a fresh clone built from the committed files, and again after the broadcast's toggle-bound assertion. | `rata_wge_route_8`, `clean_build_2`, `rata_wge_signoff_1` |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS (27 checks, lock compared) on a clean build of the committed flow at the frozen outline, again with the partition testbench added; again from `make signoff` in a fresh clone (28 passed, lock compared); again after the broadcast's toggle-bound assertion (27 passed), and with its planted fault caught (28 passed) | `wge_part_signoff_3`, `wge_part_signoff_4`, `clean_build_2`, `wge_part_signoff_5`, `wge_part_signoff_6` |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN (29 passed with its two planted faults caught; open: goals, the locked throughput bound, which is the figure for depth 4, listed in `signoff/pending`): electrical (worst slew 263.3 ps against 320 ps), routing (0 violations, shorts and opens), lvs (0 shorts, 0 opens), drc (0 violations), slack (setup +7.5 ps, hold +1.8 ps), ir, power, clocks, crossings, structure, equiv, rtl, gatesim, faults and 15 more pass. The same in a fresh clone built from the committed files (28 passed, before the faults were listed), and again after the broadcast's toggle-bound assertion. | `rata_wge_signoff_2`, `rata_wge_route_8`, `clean_build_2`, `rata_wge_signoff_1` |
 
 Figures that involve the register files and SRAMs rest on their
 typical-only abstract views and are estimates.
@@ -46,7 +46,7 @@ typical-only abstract views and are estimates.
 The design is not signed off. The partition `wge_part` is signed off: a
 clean build of the committed flow at the frozen outline gives SIGNOFF PASS
 (`runs/wge_part_signoff_3.rst`), and the top is built from that partition.
-The top's latest whole sign-off run (`runs/rata_wge_signoff_1.rst`, on the
+The top's latest whole sign-off run (`runs/rata_wge_signoff_2.rst`, on the
 layout of `runs/rata_wge_route_8.rst`) reads
 SIGNOFF OPEN: every check passes except the goal on throughput, which stays
 open because the locked bound of 1,100 cycles per block is the figure for
