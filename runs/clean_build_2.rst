@@ -45,7 +45,14 @@ Every result that leaves the flow is the working build's:
   global routing on they differ by a few hundred bytes (the final database
   is 360 bytes shorter), while every step's figures in the logs are the
   same (11,732 then 1,276 violations in detailed routing, 0 at the end). This
-  was not traced further.
+  was not traced further in the clone's run. Later, the two global-route
+  databases were read into OpenROAD one by one: ``write_guides`` wrote the
+  same 12,118,710 bytes of route guides from both, and every net has the
+  same number of guides and tracks in both. The files first differ at byte
+  203,045, where a list of 34 consecutive object ids in the working
+  build's database has 40 in the clone's, and every later byte is shifted
+  (the clone's file is 16 bytes longer in all, so other lists differ too).
+  Which objects those lists belong to was not found.
 
 The layout is therefore the one pictured in ``rata_wge_route_8``.
 
