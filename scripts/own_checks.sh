@@ -16,7 +16,7 @@ step() {
     echo "== $name: $*"
     if "$@" > $out/$name.log 2>&1; then
         echo "== $name: pass"
-        grep -hE "^(flat_timing|scan_shift|xcheck|part_gate_bench|SLVT|  pass  utilization|part|top|engine)" $out/$name.log | tail -6
+        grep -hE "^(flat_timing|scan_shift|xcheck|part_gate_bench|SLVT|  pass  utilization|part|top|engine|  pass  outline|V(DD|SS): pass|combined_ir)" $out/$name.log | tail -6
         passed=$((passed + 1))
     else
         echo "== $name: FAIL (log $out/$name.log)"
@@ -41,6 +41,9 @@ step xcheck scripts/xcheck.sh
 step part_gate_bench scripts/part_gate_bench.sh --netlist build/wge_part/6_final.v --jobs 4
 step part_floorplan env CHECK_ODB=build/wge_part/6_final.odb \
     openroad -exit -no_init -no_splash -threads 4 scripts/check_floorplan.tcl
+step top_floorplan env CHECK_ODB=build/rata_wge/6_final.odb \
+    openroad -exit -no_init -no_splash -threads 4 scripts/check_floorplan.tcl
+step combined_ir python3 scripts/combined_ir.py
 step vt_share python3 scripts/vt_share.py --part build/wge_part/6_final.odb --top build/rata_wge/6_final.odb
 # Flat timing reads sign-off's exported netlists and parasitics, so it comes last,
 # after the checks that read only the flow's databases.
