@@ -22,14 +22,19 @@ all: part-check
 ci:
 	THREADS=$(THREADS) scripts/ci.sh
 
+# Views of both levels
+.PHONY: views
+views: top-views
+
 # Sign-off of both levels
-# Builds each level to GDS and the hand-off views, runs signoff on the partition and then
-# the top, and then the own checks on the final layouts.
+# Builds each level to GDS and its views, runs signoff on the partition and then the
+# top, then the own checks on the final layouts, and collects the hand-off set last.
 .PHONY: signoff
-signoff: handoff
+signoff: views
 	signoff run signoff/wge_part.toml
 	signoff run signoff/rata_wge.toml
 	scripts/own_checks.sh
+	$(MAKE) --no-print-directory handoff
 
 # Partition wge_part
 
@@ -158,3 +163,4 @@ part-final: part-route
 	    env VIEW_CORNER=typical $(OPENROAD) $(PART_FLOW)/views.tcl
 
 -include flow/rata_wge/rules.mk
+include flow/handoff.mk

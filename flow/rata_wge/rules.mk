@@ -173,9 +173,8 @@ TOP_VIEW_INPUTS := $(TOP_CORNERS) $(TOP_FLOW)/views.tcl $(CURDIR)/flow/scripts/d
                    $(CURDIR)/flow/scripts/min_arcs.tcl $(CURDIR)/constraints/rata_wge_shift.sdc \
                    $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef $(PART_EARLY_VIEWS) \
                    $(PART_BUILD)/views/wge_part_typical.lib $(PART_BUILD)/views/wge_part_typical_min.lib
-HANDOFF := $(CURDIR)/build/handoff
 
-.PHONY: top-views handoff
+.PHONY: top-views
 
 top-views: top-final
 	@$(STAGE) views_slow $(TOP_BUILD)/views/slow.stamp $(foreach f,$(TOP_VIEW_INPUTS),-i $(f)) \
@@ -188,17 +187,3 @@ top-views: top-final
 	    -o $(TOP_BUILD)/views/rata_wge_typical.lib -o $(TOP_BUILD)/views/rata_wge_typical_min.lib -- \
 	    env VIEW_CORNER=typical $(OPENROAD) $(TOP_FLOW)/views.tcl
 
-# Collect what integration takes: the top's GDS, LEF, Liberty, netlists, SPEF and SDC
-handoff: top-views
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
-	cp $(TOP_BUILD)/6_final.gds $(HANDOFF)/rata_wge.gds
-	cp $(TOP_BUILD)/views/rata_wge.lef $(HANDOFF)/rata_wge.lef
-	cp $(foreach corner,slow fast typical,$(TOP_BUILD)/views/rata_wge_$(corner).lib \
-	    $(TOP_BUILD)/views/rata_wge_$(corner)_min.lib) $(HANDOFF)/lib/
-	cp $(TOP_BUILD)/6_final.v $(HANDOFF)/netlist/rata_wge.v
-	cp $(PART_BUILD)/6_final.v $(HANDOFF)/netlist/wge_part.v
-	cp $(TOP_BUILD)/6_final.spef $(HANDOFF)/spef/rata_wge.spef
-	cp $(PART_BUILD)/6_final.spef $(HANDOFF)/spef/wge_part.spef
-	cp $(CURDIR)/constraints/rata_wge_func.sdc $(CURDIR)/constraints/rata_wge_shift.sdc $(HANDOFF)/sdc/
-	@ls -l $(HANDOFF) $(HANDOFF)/*
