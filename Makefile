@@ -22,6 +22,13 @@ all: part-check
 ci:
 	THREADS=$(THREADS) scripts/ci.sh
 
+# Formal proofs: the broadcast encoder, and the sequencer under the top's beat order
+.PHONY: formal
+formal:
+	mkdir -p build/formal
+	cd formal && sby -f -d $(CURDIR)/build/formal/bus_invert bus_invert.sby
+	cd formal && sby -f --prefix $(CURDIR)/build/formal/top_sequencer top_sequencer.sby
+
 # Views of both levels
 .PHONY: views
 views: top-views

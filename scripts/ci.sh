@@ -45,6 +45,9 @@ step scripts python3 -m pytest -q scripts/
 # Prove the broadcast encoder
 step formal bash -c "cd formal && sby -f -d ../$out/formal bus_invert.sby"
 
+# Prove the sequencer's new-block choice under the top's beat order (its cover task runs in make formal)
+step formal_sequencer bash -c "cd formal && sby -f --prefix ../$out/formal_sequencer top_sequencer.sby prove unordered"
+
 # Place the partition and hold it to the floorplan and scan targets
 step part_place make part-place THREADS=$threads
 step part_check make part-check THREADS=$threads
