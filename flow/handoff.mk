@@ -6,7 +6,7 @@ OWN_CHECKS_OUT ?= $(CURDIR)/build/own_checks
 FLAT_TIMING_OUT ?= $(CURDIR)/build/flat_timing
 
 # Collect the views and the results of sign-off and the own checks
-# Builds nothing, so run make views and the checks first (make signoff does all of it).
+# Writes the views if they are out of date and runs no check: make signoff runs the checks first.
 # Fails when a file is missing or was made from another database than the present one.
 .PHONY: handoff
 handoff: views

@@ -71,8 +71,11 @@ proc held_reroute {block targets drc_report} {
     }
     
     # Route the named nets again
+    # (a net that a buffer insertion has just made has no wire yet)
     foreach net $targets {
-        odb::dbWire_destroy [$net getWire]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
         $net clearGuides
     }
     global_route -allow_congestion
