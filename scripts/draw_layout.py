@@ -12,6 +12,7 @@ COLORS = {
     "sram": (90, 120, 220),
     "cell": (220, 60, 40),
     "clock": (30, 30, 30),
+    "mark": (0, 170, 60),
 }
 EDGE = (60, 60, 60)
 
@@ -98,6 +99,12 @@ def main():
         for item_kind, box in items:
             if item_kind == kind:
                 paint(box, COLORS[kind], EDGE if kind in ("part", "sram") else None)
+
+    # Draw the marks large enough to see
+    grow = round(1.5 * dbu)
+    for item_kind, box in items:
+        if item_kind == "mark":
+            paint([box[0] - grow, box[1] - grow, box[2] + grow, box[3] + grow], COLORS["mark"])
 
     # Draw the overflow
     if args.congestion:

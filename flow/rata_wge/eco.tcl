@@ -6,7 +6,7 @@
 # leaves every wire of the routed database as it is. This stage times the
 # routed wires, speeds up cells on the setup paths that miss, sharpens the
 # edge at a pin over the slew limit, slows down cells on the hold paths that
-# miss where setup allows, and writes the database on for the hold ECO. It changes
+# miss where setup allows, and writes the database on for fill. It changes
 # nothing else.
 #
 # The wires are extracted in a session of their own (ECO_EXTRACT=1), which
@@ -18,7 +18,8 @@
 # The timing is the functional mode's with the test controls held, as
 # sign-off times it (the flow's other stages leave them free so that shift
 # paths are repaired too). Clock-tree cells are never swapped, and a register
-# only to sharpen the edge at a pin it drives over the slew limit.
+# only to sharpen the edge at a pin it drives over the slew limit or to slow a
+# hold path that it launches.
 
 source [file dirname [info script]]/../scripts/session.tcl
 source [file dirname [info script]]/corners.tcl
@@ -76,10 +77,11 @@ proc slow_partition_pins {} {
 }
 
 # Targets, in ps
-# Setup is repaired to +5 ps and hold to +3 ps. A cell is slowed for hold only
-# where the worst setup path through it keeps 25 ps after the swap's loss.
+# Setup is repaired to +5 ps and hold to +10 ps, the margin that hold repair
+# kept at global routing. A cell is slowed for hold only where the worst setup
+# path through it keeps 25 ps after the swap's loss.
 set setup_target 5.0
-set hold_target 3.0
+set hold_target 10.0
 set setup_keep 25.0
 # Setup: speed up the cells on each missing path, one flavour a round
 speed_up $setup_target ECO
@@ -146,8 +148,13 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 
 # Hold: slow down the cells on each missing path where setup allows
+# The launching register is slowed too. After detailed routing the worst hold
+# paths are scan hops, a flop's QN wired straight to the next flop's SI, with
+# no cell between to slow (the eighth top: +1.8 ps on u_drain.side_data[229]).
+# Buffers ahead of those SI pins, routed with every other wire held, left
+# corner-spacing violations against the held metal (run rata_wge_hold_eco_1).
 for {set round 1} {$round <= 12} {incr round} {
-    lassign [cells_on_paths min fast $hold_target] endpoints names
+    lassign [cells_on_paths min fast $hold_target 1] endpoints names
     if {$endpoints == 0} {
         break
     }

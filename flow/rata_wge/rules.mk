@@ -125,9 +125,7 @@ top-route: top-global-route
 	    -o $(TOP_BUILD)/5_2_route_repair.odb -- $(OPENROAD) $(TOP_FLOW)/route_repair.tcl
 	@grep -E "^(Violations before|Held|Routing violations)" $(TOP_BUILD)/logs/route_repair.log
 
-# Timing ECOs on the extracted routes: threshold-voltage swaps, which leave every wire,
-# then delay buffers on the short hold paths, with only their nets routed again, and
-# swaps again to win back the setup that their new wires' coupling cost
+# Timing ECO on the extracted routes: threshold-voltage swaps, which leave every wire
 top-eco: top-route
 	@$(STAGE) eco_extract $(TOP_BUILD)/5_3_eco_extract.stamp \
 	    $(foreach f,$(TOP_CORNERS) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/vt_swap.tcl $(TOP_BUILD)/5_2_route_repair.odb,-i $(f)) \
@@ -137,17 +135,6 @@ top-eco: top-route
 	        $(TOP_BUILD)/5_3_eco.spef,-i $(f)) \
 	    -o $(TOP_BUILD)/5_3_eco.odb -- $(OPENROAD) $(TOP_FLOW)/eco.tcl
 	@grep -E "^(ECO|worst slack|Before|After)" $(TOP_BUILD)/logs/eco.log
-	@$(STAGE) hold_eco $(TOP_BUILD)/5_4_hold_eco.stamp \
-	    $(foreach f,$(TOP_CORNERS) $(PART_EARLY_VIEWS) $(TOP_FLOW)/hold_eco.tcl $(CURDIR)/flow/scripts/drc_report.tcl \
-	        $(CURDIR)/flow/scripts/held_reroute.tcl $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_3_eco.spef,-i $(f)) \
-	    -o $(TOP_BUILD)/5_4_hold_eco.odb -o $(TOP_BUILD)/5_4_hold_eco.spef -o $(TOP_BUILD)/reports/5_4_hold_eco.txt -- \
-	    $(OPENROAD) $(TOP_FLOW)/hold_eco.tcl
-	@grep -E "^(ECO hold|Endpoints|Placed|Nets to route|Routing violations|Before|After)" $(TOP_BUILD)/logs/hold_eco.log
-	@$(STAGE) setup_recover $(TOP_BUILD)/5_5_setup_recover.stamp \
-	    $(foreach f,$(TOP_CORNERS) $(PART_EARLY_VIEWS) $(TOP_FLOW)/setup_recover.tcl $(TOP_FLOW)/vt_swap.tcl \
-	        $(TOP_BUILD)/5_4_hold_eco.odb $(TOP_BUILD)/5_4_hold_eco.spef $(TOP_BUILD)/reports/5_4_hold_eco.txt,-i $(f)) \
-	    -o $(TOP_BUILD)/5_5_setup_recover.odb -- $(OPENROAD) $(TOP_FLOW)/setup_recover.tcl
-	@grep -E "^(Recovery|Before|After)" $(TOP_BUILD)/logs/setup_recover.log
 
 # The GDS takes the partition's own GDS for its eight instances.
 TOP_GDS_CELLS := $(PART_GDS_CELLS) $(PART_BUILD)/6_final.gds
@@ -155,7 +142,7 @@ TOP_LYT := $(TOP_BUILD)/objects/klayout.lyt
 
 top-final: top-eco
 	@$(STAGE) fill $(TOP_BUILD)/6_1_fill.stamp \
-	    $(foreach f,$(TOP_CORNERS) $(TOP_FLOW)/fill.tcl $(TOP_BUILD)/5_5_setup_recover.odb,-i $(f)) \
+	    $(foreach f,$(TOP_CORNERS) $(TOP_FLOW)/fill.tcl $(TOP_BUILD)/5_3_eco.odb,-i $(f)) \
 	    -o $(TOP_BUILD)/6_final.odb -o $(TOP_BUILD)/6_final.def -o $(TOP_BUILD)/6_final.v -- \
 	    $(OPENROAD) $(TOP_FLOW)/fill.tcl
 	@mkdir -p $(dir $(TOP_LYT))

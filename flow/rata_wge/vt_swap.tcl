@@ -78,6 +78,24 @@ proc path_cells {path_end} {
     return $cells
 }
 
+# The register that launches a path, or "" for a port, a macro or a cell
+# outside the three flavours
+proc start_register {path_end} {
+    set pin [get_property $path_end startpoint]
+    if {[get_cells -quiet -of_objects $pin] eq ""} {
+        return ""
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {$inst eq "NULL"} {
+        return ""
+    }
+    set master [$inst getMaster]
+    if {[$master isBlock] || [flavour_of $master] eq "" || ![regexp {^(A?S?DFF|SDF)} [$master getName]]} {
+        return ""
+    }
+    return $inst
+}
+
 # The worst slack over every path group
 proc worst {path_delay corner} {
     set ends [find_timing_paths -path_delay $path_delay -corner $corner -group_path_count 1]
@@ -97,12 +115,17 @@ proc worst {path_delay corner} {
 # The cells on the paths that end under a slack, each once, collected before
 # any swap: a swap rebuilds the cell's pins in the timer, and the paths found
 # before it then point at pins that are gone.
-proc cells_on_paths {path_delay corner slack_max} {
+# With with_start, the launching register joins them.
+proc cells_on_paths {path_delay corner slack_max {with_start 0}} {
     set ends [find_timing_paths -path_delay $path_delay -corner $corner -slack_max $slack_max \
         -group_path_count 400 -endpoint_path_count 1]
     set names {}
     foreach path_end $ends {
-        foreach inst [path_cells $path_end] {
+        set insts [path_cells $path_end]
+        if {$with_start && [start_register $path_end] ne ""} {
+            lappend insts [start_register $path_end]
+        }
+        foreach inst $insts {
             if {[lsearch -exact $names [$inst getName]] < 0} {
                 lappend names [$inst getName]
             }
