@@ -65,7 +65,8 @@ padded pack of ``padded``. The testbench also prints
 one and two blocks, in which each pack pays the X burst of its first chunk.
 
 At d = 2 a block takes 2,048 cycles by construction. The specification's bound
-of 1,100 cycles per block holds for d = 4, where a block takes 1,024 cycles.
+allows 1,100/1,024 of that for conflict stalls, which is 2,200 cycles per block
+as built (1,100 at d = 4, where a block takes 1,024 cycles).
 
 Partition testbench
 -------------------
@@ -116,6 +117,25 @@ first failure with ``BENCH FAIL``. It also fails when nothing moves for 10,144
 cycles (three blocks and 4,000 cycles) or when it exceeds its watchdog. Each
 run takes well under a second in Verilator.
 
+Every run also checks the bank traffic against the schedule, because bank
+reads are part of the power that the IR figure rests on. A monitor is bound
+to the bank macro's module (``fakeregfile_128x64``) and samples its read and
+write enables and addresses at each falling edge. In every cycle the four
+banks are read together for one lane window (columns 4w to 4w+3) or one
+drain column, or not at all, and written together for one window. Each
+window of a block takes 8G lane-read cycles (56 instead of 64 in the first
+block of a pack, which reads nothing in group 0) and 8G write-back cycles,
+in window order. The drain reads columns 0 to 127 in order, only after the
+pack's last write-back has landed, and a lane of the next pack reads window
+w only after columns 4w to 4w+3 were drained. At the end each macro's reads
+must equal the schedule's total (15,744 for ``part_mixed``: 15,104 lane
+reads and 640 drain reads). Note that this monitor is the one place where a
+testbench observes anything but the ports. It watches the pins of a hard
+macro, which exist by the same module name in the RTL, in sign-off's
+flattened mutants and in the final netlist, and sign-off's design check
+accepts it. Sign-off's bench rule asks that a bench not reach inside the
+design, and the monitor is listed under Known weaknesses for that reason.
+
 The testbench is registered as an extra bench in ``signoff/wge_part.toml``.
 Note that sign-off's bench and gate-level checks run only the top's
 testbench. The partition testbench runs in the coverage and mutant checks,
@@ -140,6 +160,15 @@ Each of these was seen to fail:
 * A copy that holds each block's X beats behind 9 of its dY beats, one more
   than the dY credits. The ``x_late`` run on partition 5 stopped with
   ``no progress for 10144 cycles; X credits 2, dY credits 0``.
+* Copies of the RTL with bank 3's read enable held at 1 (``BENCH FAIL: 1 of
+  the 4 banks read columns ... in one cycle``), with the accumulate
+  pipeline's busy flag inverted (``pack 0: drain read of column 0 with 4
+  lane write-backs of the pack still to land``), with the first block's
+  group 0 reads not skipped (``window 0: banks read in 64 lane cycles,
+  expected 56``), with the wait for the drain removed and with the drain
+  starting at column 1. All five runs failed on each. A copy of the
+  testbench without the monitor's binding failed with ``bank probes on 0
+  macros, expected 4``.
 
 Formal proof
 ------------
@@ -150,6 +179,25 @@ segment's 33 lines, 4 of the header's 9 lines, or 69 of the bus's 142 lines.
 The broadcast (``rtl/top/wge_top_broadcast.v``) also asserts these bounds on
 its bus registers in every cycle once a reset has armed its checks, so every
 bench run checks them on the bus that the partitions see.
+
+``formal/top_sequencer.sby`` proves, for the partition's sequencer under the
+top's beat order, that ``start`` is the same with the two arms of the
+new-block choice (``window_end ? block_end : ~in_block``) swapped. The
+partition's datapath and drain are cut, so their outputs are free, and the
+environment states the top's behaviour as assumptions: a block's dY beats
+follow all its X beats (specification, "Dense beat order"), the credits of 2
+X block slots and 8 dY entries with the top's register on returned pulses
+("Credits"), the coded header with lines held between beats ("Broadcast"),
+the power-up reset, no beat in the two cycles after it, and a constant
+``part_id``. The proof passes by k-induction (z3) with 24 helper
+invariants. Without the beat-order assumption the check fails at step 12
+(task ``unordered``, which expects the failure), and the cover task reaches
+a started window at step 76, so the assumptions are not contradictory. A
+core reset in mid-traffic is not modelled. Until such a reset reaches the
+partition, two cycles after the top, the partition sees no new beat, as in
+a stall, and the reset then clears every register that the checks read.
+CI runs the prove and ``unordered`` tasks, and ``make formal`` runs all
+three.
 
 Own checks
 ----------
@@ -198,15 +246,31 @@ script                           check
                                  OpenSTA passes no rising edge through a
                                  clock gate whose ``SE`` is 1, and the
                                  registers behind the gates go untimed
+``scripts/check_floorplan.tcl``  the top against its layout targets: pin sides
+(top)                            (ingress, descriptor and drain on the north
+                                 edge, the rest on the south), the north and
+                                 south pin order and offsets against
+                                 ``flow/rata_wge/pin_order.txt``, macro
+                                 orientations (no 90-degree turn), channels
+                                 and spine gaps at most 12 um, outline 2:1
+                                 within 1%, no signal metal above M7, supply
+                                 pins, and the 18 chains with their clocks
+``scripts/combined_ir.py``       static IR drop of both levels together at 1.25
+                                 times the peak run's power, each rail against
+                                 3%: the top's drop at each partition (fed from
+                                 the bumps) plus the partition's own drop map,
+                                 placed by the instance's orientation, and the
+                                 worst drop in each bump's region
 ``scripts/own_checks.sh``        runs all of the above on the final layouts,
                                  with the 18 chains of the top
 ===============================  ===============================================
 
-``make signoff`` builds both levels to GDS and the hand-off views, runs
-``signoff run`` on the partition and then the top, and then
-``scripts/own_checks.sh``. The top's outline (about 2:1, every channel at
-most 12 um) and the orientation of its macros are checked by its floorplan
-stage, which stops the build when they are not met. No clock-pin slew script
+``make signoff`` builds both levels to GDS and their views, runs
+``signoff run`` on the partition and then the top, then
+``scripts/own_checks.sh``, and collects the hand-off set (``make
+handoff``). The top's floorplan stage also stops the build when its outline
+or macro orientations are off, and the top's layout check judges them again
+on the final database. No clock-pin slew script
 is needed, because the constraints set no limit on clock-path slew and
 sign-off's clocks check measures the slew at every register's clock pin.
 
@@ -240,7 +304,14 @@ own load (4 fF here), so an entry away from it goes unchecked: a copy with
 the 1.44 fF entry moved 5 ps passed an earlier version that read the tables
 the same way. The partition's
 floorplan stage stops when the netlist needs a larger core than the frozen
-outline, as it did with a frozen core set 7.8 um narrower.
+outline, as it did with a frozen core set 7.8 um narrower. The top's layout check failed on copies of the top's final database with
+``ing_data[5]`` moved 0.48 um east, with ``u_part3`` turned R90, and with
+two lines of the pin-order file swapped or the file missing, and
+``scripts/test_check_floorplan_top.py`` runs it on 22 more bad databases and
+pin-order files. ``combined_ir.py`` failed when pointed at an older partition
+sign-off, whose GDS differs from the one in the top, and
+``scripts/test_combined_ir.py`` runs it over 3%, just under it, in each
+orientation and on nine bad or missing inputs.
 
 Planted faults
 --------------
@@ -279,35 +350,36 @@ check, not as a failed item, so it is not listed.
 Known weaknesses
 ----------------
 
-The mutant draws of both levels pass their bars. The partition's draw, run
-with the partition testbench (run ``wge_part_signoff_4``), catches 29 of 30 mutants and 19 of 20 in control logic. The
-``x_late`` run catches the two that the top's testbench alone leaves alive
-there, ``slot_full[0]`` inverted and the slot select's ``~read_slot`` stuck
-at 0. Sign-off counts an extra bench towards the mutant bars but not at a
-release, where the partition's draw stays at 28 of 30 and 18 of 20. These
-mutants survive:
+The mutant draws of both levels pass their bars. The partition's draw, with
+both testbenches, catches every mutant, 30 of 30 and 20 of 20 in control
+logic (run ``wge_part_signoff_7``). Sign-off counts an extra bench towards
+the mutant bars but not at a release, where the partition's draw stays at 28
+of 30 and 18 of 20 by the top's testbench alone. The top's draw catches 29
+of 30 and 19 of 20. Its two survivors stay listed:
 
-* In the top's draw, the condition of the sequencer's new-block flag
-  (``next_new_block``) inverted. The top always delivers a block's X rows
-  before its first dY beat, so the X slot check decides nothing when the top
-  drives the partition. The partition testbench cannot join the top's draw,
-  because an extra bench must have the design's own top.
-* A bank read enable held at 1. It only adds reads whose data nothing uses,
-  which changes power, not results.
-* The accumulate pipeline's busy flag inverted. The drain starts once the
-  sequencer's and the accumulate pipeline's busy flags are both low. With the
-  flag inverted, it starts in the last few cycles in which the accumulate
-  pipeline still writes back, and never later. The drain reads column 0
-  first, whose last update landed a block earlier, and reaches columns 124
-  to 127, the last ones written, more than 100 cycles later. No output
-  changes, but no proof of that was run.
-* A bit of the broadcast encoder's toggle count stuck at 1. It changes which
-  segments are inverted, but every partition decodes the same data. The
-  formal proof of the toggle bound catches it, and so does the broadcast's
-  RTL assertion of the same bounds: with bit 5 of every encoder's count held
-  at 1, the ``workload`` run stops on it after 132 ns. Sign-off simulates its
-  mutants on the RTL as Yosys reads it, without assertions, so the draw
-  still counts it as a survivor.
+* The condition of the sequencer's new-block choice (``next_new_block``)
+  inverted, in partition 1. The top always delivers a block's X rows before
+  its first dY beat, so the X slot check decides nothing when the top drives
+  the partition. ``formal/top_sequencer.sby`` proves that the partition's
+  ``start`` is the same with and without the change under the top's beat
+  order and credits (see Formal proof). Sign-off's own analysis of the
+  mutant does not finish, so its draw still counts it.
+* Bit 5 of a bus-invert encoder's toggle count stuck at 1. It changes which
+  segments are inverted, and so which lines toggle, but every partition
+  decodes the same data. The formal proof of the toggle bounds and the
+  broadcast's RTL assertion of the same bounds both catch it (the
+  ``workload`` run stops on the assertion after 132 ns, and sign-off's
+  faults check repeats that with the planted fault ``bus_invert_count_bit``).
+  Sign-off simulates its mutants without assertions, and the bench cannot
+  count the toggles itself: the bus lies inside the design, where sign-off's
+  rule keeps a bench out, and its flattened mutant netlist has no name for
+  the bus lines.
+
+The partition testbench's bank-traffic monitor is bound into the design at
+the bank macros. It observes only the pins of a hard macro, and it runs
+unchanged on the RTL, on sign-off's flattened mutants and on the final
+netlist, but it does reach inside the design under test, which sign-off's
+bench rule asks a bench not to do. Sign-off's design check passed it.
 
 The top's clock-tree stage did not repeat run to run while it ended with an
 ``optimize_mirroring`` after its repairs: four runs on one placed database
@@ -337,7 +409,11 @@ top (``rata_wge_route_8``) instead repairs slew at global route to 62% of the
 limit, and its worst slew at sign-off is 263.3 ps. The route repair stage
 uses the same held reroute; on the sixth and seventh tops sign-off's routing
 and drc checks passed on its nets, and they are the only judge of them (on
-the eighth it had nothing to do).
+the eighth it had nothing to do). A hold ECO that put 74 delay buffers ahead
+of scan inputs and rerouted their nets the same way failed sign-off's
+routing check with 42 corner-spacing violations (``rata_wge_hold_eco_1``),
+so the top's hold is repaired by threshold-voltage swaps alone, which move
+no wire (``rata_wge_hold_eco_2``).
 
 Sign-off times a hardened partition through one Liberty view a corner, and
 ``write_timing_model`` writes each clock-to-output table from the latest
