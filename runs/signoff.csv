@@ -7,11 +7,11 @@ rata_wge,core_area_um2,154588
 rata_wge,die_area_um2,156396
 rata_wge,excepted_endpoints,314
 rata_wge,exceptions,16
-rata_wge,hold_slack_ns,0.001805
+rata_wge,hold_slack_ns,0.010021
 rata_wge,max_delays_ns,11.111
 rata_wge,period_ns,1.111
-rata_wge,power_mw,427.617
-rata_wge,setup_slack_ns,0.007452
+rata_wge,power_mw,427.616
+rata_wge,setup_slack_ns,0.007659
 rata_wge,synth_cells,21854
 rata_wge,timed_endpoints,23104
 rata_wge,wire_length_um,519706
