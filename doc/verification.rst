@@ -270,7 +270,10 @@ script                           check
 ``scripts/own_checks.sh``, and collects the hand-off set (``make
 handoff``). The top's floorplan stage also stops the build when its outline
 or macro orientations are off, and the top's layout check judges them again
-on the final database. No clock-pin slew script
+on the final database. ``OWN_CHECKS_ONLY`` names the checks to run (for example
+``OWN_CHECKS_ONLY="combined_ir flat_timing"``, the two that read sign-off's
+outputs, after a later sign-off run), and the script fails when it names
+none. No clock-pin slew script
 is needed, because the constraints set no limit on clock-path slew and
 sign-off's clocks check measures the slew at every register's clock pin.
 
@@ -431,25 +434,27 @@ assertions are therefore armed only at the end of a reset of at least eight
 cycles.
 
 ``scripts/own_checks.sh`` ran as one script on the final databases of run
-``rata_wge_route_8`` (run ``own_checks_1``), its flat timing again alone
-after the top's sign-off ``rata_wge_signoff_1`` had written its netlist and
-parasitics. All seven checks pass. The partition's
-scan shift passes through its 2 chains and the top's through all 18. The
-four-state run passes, the partition testbench passes all 20 of its runs on
-the partition's final netlist, and the partition's floorplan check reads 52.2%. The
-SLVT share is 0.17% in the partition, 0.25% at the top and 0.18% over the
-engine. Flat timing reads setup +7.5 ps in ``func`` at the slow corner, the
-same as sign-off through the partition's views, and hold +6.3 ps at the slow
-corner and +1.8 ps at the fast one in both modes (+3.6 ps inside a
-partition), with no untimed register pin and no pin over the slew limit. On
-the seventh top it had read hold +1.8 ps at the slow corner where sign-off
-read +15.3 ps through the views; the 13 ps were the late clock-to-output
-table of ``u_part6``'s ``dr_data[13]`` (see above). Before its ``shift``
-sessions held the scan flip-flops' ``SE`` pins in place of the ``scan_en`` port, they had left
-14,576 scan inputs behind clock gates untimed; the earlier runs' flat
-``shift`` figures lack those registers. On run ``rata_wge_route_6``'s first
-ECO database flat timing had found one pin over the slew limit: 332.1 ps at
-the partition's hold buffer behind ``u_part6``'s ``dr_pull``, which sign-off's
-electrical check cannot see through the partition's timing view; the top's
-ECO now holds the partitions' inputs to 250 ps. Every stage's
+``rata_wge_hold_eco_2`` (run ``own_checks_2``). Its combined IR step, which
+reads the top's sign-off report, failed there because the top's last
+sign-off was running at the time, and it and flat timing were run again
+(``OWN_CHECKS_ONLY``) after that sign-off had ended. All nine checks pass.
+The partition's scan shift passes through its 2 chains and the top's
+through all 18. The four-state run passes, the partition testbench passes
+all 20 of its runs on the partition's final netlist, and the partition's
+floorplan check reads 52.2%. The top's layout check passes, and the combined
+IR drop at 1.25 times peak power is within 3% on both rails. The SLVT share
+is 0.17% in the partition, 0.25% at the top and 0.18% over the engine. Flat
+timing reads setup +7.7 ps in ``func`` at the slow corner, the same as
+sign-off through the partition's views, and hold +6.3 ps at the slow corner
+and +3.6 ps at the fast one in both modes. The fast corner's worst is now
+inside a partition, where the partition's own sign-off reads +5.6 ps. There
+is no untimed register pin and no pin over the slew limit. Before its
+``shift`` sessions held the scan flip-flops' ``SE`` pins in place of the
+``scan_en`` port, they had left 14,576 scan inputs behind clock gates
+untimed; the earlier runs' flat ``shift`` figures lack those registers. On
+run ``rata_wge_route_6``'s first ECO database flat timing had found one pin
+over the slew limit: 332.1 ps at the partition's hold buffer behind
+``u_part6``'s ``dr_pull``, which sign-off's electrical check cannot see
+through the partition's timing view; the top's ECO now holds the
+partitions' inputs to 250 ps. Every stage's
 stamp in the build folder matches the committed files.

@@ -45,3 +45,5 @@ rata_wge_signoff_2,sign-off (extracted),7.5,0,1.8,,0,4860.0
 rata_wge_hold_eco_1,final timing (extracted),9.7,0,9.7,,,4865.4
 wge_part_signoff_7,sign-off (extracted),23.2,0,5.6,,0,4090.3
 rata_wge_hold_eco_2,ECO (extracted),7.7,0,10.0,,,4860.0
+rata_wge_signoff_3,sign-off (extracted),7.7,0,10.0,,0,4860.0
+rata_wge_signoff_4,sign-off (extracted),7.7,0,10.0,,0,4860.0

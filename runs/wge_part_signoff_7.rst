@@ -1,5 +1,5 @@
 Partition sign-off 7: re-locked limits, bank traffic checked, every mutant caught
-===============================================================================
+=================================================================================
 
 The locked limits now give the partition a goal on its die area (at most
 11,414 um2, the outline fixed at RTL freeze), and the partition testbench

@@ -10,9 +10,16 @@ failed=0
 failures=()
 
 # Run one check and count it
+# OWN_CHECKS_ONLY names the checks to run (all when unset), so that the
+# checks that read sign-off's outputs can follow a later sign-off run.
+only=" ${OWN_CHECKS_ONLY:-} "
 step() {
     local name=$1
     shift
+    if [ "$only" != "  " ] && [[ "$only" != *" $name "* ]]; then
+        echo "== $name: not run (OWN_CHECKS_ONLY)"
+        return
+    fi
     echo "== $name: $*"
     if "$@" > $out/$name.log 2>&1; then
         echo "== $name: pass"
@@ -49,6 +56,10 @@ step vt_share python3 scripts/vt_share.py --part build/wge_part/6_final.odb --to
 # after the checks that read only the flow's databases.
 step flat_timing scripts/flat_timing.sh
 
+if [ $passed -eq 0 ] && [ $failed -eq 0 ]; then
+    echo "own_checks: OWN_CHECKS_ONLY names no check:$only"
+    exit 1
+fi
 [ $failed -eq 0 ] || echo "failed: ${failures[*]}"
 echo "own_checks: $passed passed, $failed failed"
 [ $failed -eq 0 ]
