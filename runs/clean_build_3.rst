@@ -18,7 +18,7 @@ floorplan to scan     72 s       floorplan to scan         417 s
 placement             138 s      placement                 230 s
 clock tree            61 s       clock tree                124 s
 global route          270 s      global route              4,154 s
-detailed route        1,984 s    detailed route            running
+detailed route        1,984 s    detailed route            stopped
 fill, GDS, timing     71 s
 views (3 corners)     183 s
 ====================  =========  ========================  ==========
@@ -33,7 +33,10 @@ Against the working build, so far:
   synthesized netlist differs only in the ``src`` attributes, which name
   the checkout's path.
 
-The build was still in the top's detailed routing when this record was
-written. It continues from the stage that was running, and release 1.0
-(``make signoff`` and ``signoff run --release`` at both levels in this
-clone) follows it.
+The top's detailed routing started at 13:03 and had run three of its
+passes by 14:02, with the same counts as the working build's (11,732, 1,276
+and 774 violations), more slowly than there because CI and the sign-off runs
+shared the machine. It was stopped at 14:03, before the session ended. The
+next build in this clone starts again from detailed routing, since a stage
+writes its stamp only when it ends, and release 1.0 (``make signoff`` and
+``signoff run --release`` at both levels in this clone) follows it.
