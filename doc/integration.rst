@@ -432,7 +432,9 @@ These are the figures of the layouts in the set, at the corners above,
 each with the run record in ``runs/`` that made it. Figures marked
 "estimate" rest on the typical-only memory views. Each slack is the worst
 over all paths, those through the memories included, so it can also change
-once the memories are timed with real views.
+once the memories are timed with real views. Release 1.0 (run
+``release_1_0``), built from a fresh clone, gave every figure of this
+table again, from the same final DEF, netlists and views.
 
 =====================================  =========================================  ===========================
 figure                                 value                                      run

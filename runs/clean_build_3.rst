@@ -40,3 +40,6 @@ shared the machine. It was stopped at 14:03, before the session ended. The
 next build in this clone starts again from detailed routing, since a stage
 writes its stamp only when it ends, and release 1.0 (``make signoff`` and
 ``signoff run --release`` at both levels in this clone) follows it.
+
+The build was resumed and completed in the next session, and is recorded
+with its sign-off as release 1.0 (``release_1_0``).

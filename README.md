@@ -48,7 +48,7 @@ Figures that rest on the memories' typical-only views are estimates.
 | cells | about 215,000 placed | 268,178 (8 x 29,480 in the partitions, 32,338 at the top) | `own_checks_2` `cd8236b` |
 | scan | full scan, 18 chains at the top | all 18 chains shift on the final netlists (2,129 and 2,130 flops in each partition's pair, 4,907 and 44 at the top) | `own_checks_2` `cd8236b` |
 | testbench, coverage, mutants | all pass | top 12 of 12 runs, partition 5 of 5; lines 99.8%, branches 99.5%; mutants 29 of 30 and 19 of 20 at the top, 30 of 30 and 20 of 20 in the partition | `rata_wge_signoff_4`, `wge_part_signoff_7` |
-| sign-off | SIGNOFF PASS at both levels | partition PASS (29 passed), top PASS (30 passed) | `wge_part_signoff_7` `0161926`, `rata_wge_signoff_4` `3a87265` |
+| sign-off | SIGNOFF PASS at both levels | partition PASS (29 passed), top PASS (30 passed); release 1.0 from a fresh clone, under the release bars: partition PASS (30 passed), top PASS (31 passed) | `wge_part_signoff_7` `0161926`, `rata_wge_signoff_4` `3a87265`, `release_1_0` `bde0a7c` |
 
 `signoff/pending` is empty. Known weaknesses, among them the two surviving
 mutants of the top's draw, are listed in the verification document under
@@ -60,10 +60,13 @@ drops. The outlines are fixed:
 | `wge_part` | 130.464 x 87.480 um (11,413 um2) | 128.736 x 85.320 um (10,984 um2) |
 | `rata_wge` | 559.656 x 279.450 um (156,396 um2) | 557.496 x 277.290 um (154,588 um2) |
 
-Release 1.0, the same build from a fresh clone with an empty build folder
-followed by `signoff run --release` at both levels, has not been made yet.
-A fresh clone's build of commit `cd8236b` is under way
-(`runs/clean_build_3.rst`).
+Release 1.0 is commit `bde0a7c`. A fresh clone of it with an empty build
+folder ran `make signoff`, which rebuilt both levels, read SIGNOFF PASS at
+both, passed every own check and collected the hand-off set, and then
+`signoff run --release` read SIGNOFF PASS at both levels with nothing open.
+Its results are the same as the working build's above, byte for byte in the
+DEF, netlists and views (`runs/release_1_0.rst`). The release notes are in
+`doc/release_notes.rst`.
 
 Building and signing off
 ------------------------
@@ -98,5 +101,6 @@ Documents
 | `doc/interface.rst` | ports, streams, registers and resets, enough to verify from |
 | `doc/integration.rst` | for chip integration: the hand-off set, pins, bumps and grid, clocks, resets, scan, estimates |
 | `doc/verification.rst` | reference model, testbenches, proofs, own checks, planted faults, known weaknesses |
+| `doc/release_notes.rst` | release 1.0: contents, figures, known limitations, estimates |
 | `doc/design_review.rst` | review findings and the test or run that covers each |
 | `runs/` | the run table (`runs.csv`), sign-off figures (`signoff.csv`) and a record of each run that decided something |
