@@ -155,9 +155,13 @@ their verdicts and figures are the same, apart from the figure
 Not done here
 -------------
 
-* The clone's ``make ci`` was not run; CI passed on ``683f825`` in another
-  fresh clone, and the commits since change no file that CI reads other than
-  the run records and documents.
+* The release clone's ``make ci`` was not run. CI (``.ci/run``) ran in
+  another fresh clone at ``767f090``, which changes only ``.ci/run`` and
+  records after the release commit, with an empty HOME and only the system
+  directories on PATH, and passed 13 of 13 (17:22 to 17:33, 7 threads). A
+  first attempt at ``3b3274e`` stopped at once: the system Python refused
+  pip (PEP 668), and ``.ci/run`` now takes the distribution's pytest and
+  NumPy there.
 * Sign-off's design rule deck ran on its default sample of windows (314 of
   1,568 at the top, 36 of 126 in the partition). Sign-off's DRC alone
   (``--only drc``) also ran with ``--seed 2``, 3 and 4 on the partition
