@@ -96,6 +96,14 @@ These stay open in the release. Each is also listed where it is explained.
   new-block choice cannot change the partition's behaviour under the top's
   beat order, which ``formal/top_sequencer.sby`` proves. See "Rata-WGE
   verification", section "Known weaknesses".
+* **A second draw of mutants at the top misses the bar.** Sign-off's
+  mutant check with ``--seed 2`` (run ``mutants_review_1``, after the
+  release, on the same RTL and testbenches) caught 24 of 30 at the top
+  (80%, bar 85%) and 17 of 20 in control logic (bar 70%); the partition's
+  second draw passed. One survivor is a gap in the cases (an overflowing
+  descriptor whose length has bit 9 set); the others change only internal
+  buses, unused reads, scan-mode resets or the cycle count, or are not yet
+  explained. The default draw, which sign-off judges, passed.
 * **The partition's release draw counts only the top's testbench**: 28 of
   30 and 18 of 20. Its own testbench catches the other four (30 of 30 and
   20 of 20 with both benches, ``wge_part_signoff_7``), through a

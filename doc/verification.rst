@@ -378,6 +378,17 @@ of 30 and 19 of 20. Its two survivors stay listed:
   rule keeps a bench out, and its flattened mutant netlist has no name for
   the bus lines.
 
+A second draw of mutants (sign-off's mutant check with ``--seed 2``, run
+``mutants_review_1``) caught 24 of 30 at the top, under the 85% bar, and 17
+of 20 in control logic; the partition's second draw passed (28 of 30, 19 of
+20). Of the top's nine survivors, one is a gap in the cases: the only
+overflowing descriptor of ``desc_errors`` has a length of 4,100, so bit 9 of
+the length is never set in an overflow sum. The others change an internal
+bus's coding, unused register-file reads, a reset bypass in scan mode, bit
+31 of ``BLOCKS`` or the cycle count (``padded`` 2,122 cycles a block against
+2,056, within the bound), or are not explained yet (the block count and two
+sequencer resets). The run record lists each with what was read.
+
 The partition testbench's bank-traffic monitor is bound into the design at
 the bank macros. It observes only the pins of a hard macro, and it runs
 unchanged on the RTL, on sign-off's flattened mutants and on the final
