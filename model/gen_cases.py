@@ -331,6 +331,12 @@ def desc_errors_case():
     dy_raw = [column[:20] + [0x7C] * 4076 for column in dy_raw]
     packs.append(Pack([d(0, 20), d(7, 4100, pad=True), d(0, 3, last=True)], x_raw, dy_raw))
 
+    # Overflow by a 700-token segment, bit 9 of its length set, cut to 500
+    x_raw, dy_raw = random_raw(rng, 16)
+    x_raw = [row[:16] + [0x7F] * 4080 for row in x_raw]
+    dy_raw = [column[:16] + [0x7C] * 4080 for column in dy_raw]
+    packs.append(Pack([d(0, 16), d(16, 3580, pad=True), d(3596, 700, pad=True, last=True)], x_raw, dy_raw))
+
     # 64 segments without last, then the next pack
     lengths = [rng.randint(1, 4) for _ in range(64)]
     words = []
@@ -343,8 +349,9 @@ def desc_errors_case():
     # Bits 31 to 27 are ignored
     packs.append(Pack([d(0, 16) | 0xF8000000, d(16, 10, pad=True), d(26, 12, last=True)], *random_raw(rng, 38)))
     return Case("desc_errors", "Packs that set each ERROR bit: zero length inside a pack and alone (N = 0), "
-                "start mismatch, overflow of 4,096 tokens with a segment cut to nothing, and 65 descriptors "
-                "without last, the 65th with its ignored bits set.", packs)
+                "start mismatch, overflow of 4,096 tokens with a segment cut to nothing, overflow by a 700-token "
+                "segment with bit 9 of its length set, and 65 descriptors without last, the 65th with its ignored "
+                "bits set.", packs)
 
 
 def random_case():
