@@ -100,10 +100,11 @@ These stay open in the release. Each is also listed where it is explained.
   mutant check with ``--seed 2`` (run ``mutants_review_1``, after the
   release, on the same RTL and testbenches) caught 24 of 30 at the top
   (80%, bar 85%) and 17 of 20 in control logic (bar 70%); the partition's
-  second draw passed. One survivor is a gap in the cases (an overflowing
-  descriptor whose length has bit 9 set); the others change only internal
-  buses, unused reads, scan-mode resets or the cycle count, or are not yet
-  explained. The default draw, which sign-off judges, passed.
+  second draw passed. One survivor was a gap in the cases (an overflowing
+  descriptor whose length has bit 9 set), which a case added after the
+  release closes, for 25 of 30. The others change only internal buses,
+  unused reads, scan-mode resets, a long counter or the cycle count, or are
+  not yet explained. The default draw, which sign-off judges, passed.
 * **The partition's release draw counts only the top's testbench**: 28 of
   30 and 18 of 20. Its own testbench catches the other four (30 of 30 and
   20 of 20 with both benches, ``wge_part_signoff_7``), through a

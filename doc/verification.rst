@@ -381,13 +381,15 @@ of 30 and 19 of 20. Its two survivors stay listed:
 A second draw of mutants (sign-off's mutant check with ``--seed 2``, run
 ``mutants_review_1``) caught 24 of 30 at the top, under the 85% bar, and 17
 of 20 in control logic; the partition's second draw passed (28 of 30, 19 of
-20). Of the top's nine survivors, one is a gap in the cases: the only
-overflowing descriptor of ``desc_errors`` has a length of 4,100, so bit 9 of
-the length is never set in an overflow sum. The others change an internal
-bus's coding, unused register-file reads, a reset bypass in scan mode, bit
-31 of ``BLOCKS`` or the cycle count (``padded`` 2,122 cycles a block against
-2,056, within the bound), or are not explained yet (the block count and two
-sequencer resets). The run record lists each with what was read.
+20). One of the top's survivors was a gap in the cases, since no overflowing
+descriptor had bit 9 of its length set. ``desc_errors`` now has one, which
+catches it, and the draw reads 25 of 30, still under the bar. The other
+eight change an internal bus's coding, unused register-file reads, a reset
+bypass in scan mode, bit 31 of ``BLOCKS`` or the cycle count (``padded``
+2,122 cycles a block against 2,056, within the bound), or are not explained
+yet (two sequencer resets). The block count survivor needs the last dY beat
+of a block held for more than one cycle. The run record lists each with
+what was read.
 
 The partition testbench's bank-traffic monitor is bound into the design at
 the bank macros. It observes only the pins of a hard macro, and it runs

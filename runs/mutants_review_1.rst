@@ -79,12 +79,38 @@ reset of the accumulator's check-arming logic (an assertion's enable), and
 17, bit 22 of the FP32 adder's shifted-out significand in lane 2, which
 decides the sticky bit only for one alignment.
 
-What follows
-------------
+Follow-up: a case for survivor 11
+---------------------------------
 
-Survivor 11 needs a better case: an overflowing segment with bit 9 of its
-length set in ``desc_errors``. That alone would bring this draw to 25 of
-30 (83%), still under the bar, so survivors 21, 99 and 109 need a closer
-look (a test, or a proof that they cannot change the ports). Neither was
-done in this session. Release 1.0 stands on the default draw, which
-sign-off judged; this review is listed under the known weaknesses.
+``desc_errors`` gained one pack (commit ``db9cd25``): 16 kept tokens, 3,580
+padding tokens, then a padding segment of 700 tokens (bit 9 set) with
+``last``, which overflows and is cut to 500. The model expects
+``ERROR.overflow`` alone. On this draw's mutant build, run by hand, the
+design passed ``desc_errors`` (153,186 cycles, against 103,276 before) and
+mutant 11 stopped it::
+
+    BENCH FAIL: ERROR reads 00000000, expected 00000004 (clk cycle 71313)
+
+Sign-off then ran in full at both levels on ``db9cd25`` (runs
+``wge_part_signoff_8`` and ``rata_wge_signoff_5``): SIGNOFF PASS, 30 and 31
+passed, with every figure as before, and the default draws unchanged (30 of
+30 and 20 of 20, 29 of 30 and 19 of 20). The two own checks that read
+sign-off's results (combined IR, flat timing) and ``make handoff`` ran
+again and passed with the same figures. The second draw, run again:
+
+==========  ===========================  ===========================
+draw        before the case              after the case
+==========  ===========================  ===========================
+all         24 of 30 (80%), FAIL         25 of 30 (83.3%), FAIL
+control     17 of 20 (85%)               17 of 20 (85%)
+==========  ===========================  ===========================
+
+Survivors 1, 13, 18, 21, 25, 93, 99 and 109 remain. Survivor 21 counts one
+block per stretch of cycles in which ``dy_feature`` is 127 and no dY beat is
+sent. That equals the true count in every run, so a run would have to hold
+the last dY beat of a block for more than one cycle to show it, which no
+port controls directly. This was reasoned from the RTL and not simulated.
+Survivors 1 and 109 were not examined further.
+
+Release 1.0 keeps the old case, and its sign-off stands on the default
+draw. The layout and the hand-off set did not change.

@@ -48,10 +48,12 @@ Figures that rest on the memories' typical-only views are estimates.
 | cells | about 215,000 placed | 268,178 (8 x 29,480 in the partitions, 32,338 at the top) | `own_checks_2` `cd8236b` |
 | scan | full scan, 18 chains at the top | all 18 chains shift on the final netlists (2,129 and 2,130 flops in each partition's pair, 4,907 and 44 at the top) | `own_checks_2` `cd8236b` |
 | testbench, coverage, mutants | all pass | top 12 of 12 runs, partition 5 of 5; lines 99.8%, branches 99.5%; mutants 29 of 30 and 19 of 20 at the top, 30 of 30 and 20 of 20 in the partition | `rata_wge_signoff_4`, `wge_part_signoff_7` |
-| sign-off | SIGNOFF PASS at both levels | partition PASS (29 passed), top PASS (30 passed); release 1.0 from a fresh clone, under the release bars: partition PASS (30 passed), top PASS (31 passed) | `wge_part_signoff_7` `0161926`, `rata_wge_signoff_4` `3a87265`, `release_1_0` `bde0a7c` |
+| sign-off | SIGNOFF PASS at both levels | partition PASS (29 passed), top PASS (30 passed); release 1.0 from a fresh clone, under the release bars: partition PASS (30 passed), top PASS (31 passed); again after a new descriptor case: PASS, same figures | `wge_part_signoff_7` `0161926`, `rata_wge_signoff_4` `3a87265`, `release_1_0` `bde0a7c`, `mutants_review_1` `db9cd25` |
 
 `signoff/pending` is empty. Known weaknesses, among them the two surviving
-mutants of the top's draw, are listed in the verification document under
+mutants of the top's draw and a second draw of mutants that the top's
+testbench catches only 25 of 30 of (under the 85% bar, `mutants_review_1`),
+are listed in the verification document under
 "Known weaknesses". The RTL is frozen at commit `750ca2f`; its one later change is an assertion, which synthesis
 drops. The outlines are fixed:
 
