@@ -51,9 +51,9 @@ Figures that rest on the memories' typical-only views are estimates.
 | sign-off | SIGNOFF PASS at both levels | partition PASS (29 passed), top PASS (30 passed); release 1.0 from a fresh clone, under the release bars: partition PASS (30 passed), top PASS (31 passed); again after a new descriptor case: PASS, same figures | `wge_part_signoff_7` `0161926`, `rata_wge_signoff_4` `3a87265`, `release_1_0` `bde0a7c`, `mutants_review_1` `db9cd25` |
 
 `signoff/pending` is empty. Known weaknesses, among them the two surviving
-mutants of the top's draw and a second draw of mutants that the top's
-testbench catches only 25 of 30 of (under the 85% bar, `mutants_review_1`),
-are listed in the verification document under
+mutants of the top's draw and a second draw of mutants in which the top's
+testbench catches 25 of 30, under the 85% bar (`mutants_review_1`), are
+listed in the verification document under
 "Known weaknesses". The RTL is frozen at commit `750ca2f`; its one later change is an assertion, which synthesis
 drops. The outlines are fixed:
 
