@@ -56,7 +56,7 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_both",
-      "+test=backpressure +seed=2"
+      "+test=stall_sweep"
     ]
   },
   "spec": "doc/specification.rst",

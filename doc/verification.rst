@@ -42,7 +42,7 @@ run                    what it exercises
                        padding; prints ``FIGURE cycles_per_block_padded``
 ``special``            NaN, infinities, zeros, subnormals and the largest values
 ``backpressure``       random gaps on every input stream and random drain
-                       back-pressure with long stalls (two seeds)
+                       back-pressure with long stalls
 ``short_packs``        back-to-back packs of one and two blocks at full rate
 ``empty``              an all-padding pack between two normal packs
 ``desc_errors``        every descriptor error rule, pack by pack
@@ -50,7 +50,35 @@ run                    what it exercises
 ``reset_core``         ``rst_n`` alone in mid-traffic with an APB access waiting
 ``reset_apb``          ``presetn`` alone in mid-traffic and mid-access
 ``reset_both``         both resets from random start states
+``stall_sweep``        the engine stalled at every beat position: a pack with
+                       the ingress paced to one beat in 21 cycles, then eight
+                       short packs with the drain held before every beat
+                       position of a tile
 =====================  ==========================================================
+
+In ``stall_sweep`` the ingress waits 20 cycles after each accepted raw beat,
+and 170 cycles after one beat of each 192-beat period, at a position that
+moves by 67 beats from period to period. A period then takes over 4,000 cycles
+against a block's 2,048, so the engine waits for every raw beat and the last
+dY beat of each block reaches the broadcast long after the one before it. In
+the second part ``drn_ready`` is held low for 16 cycles before drain beat j of
+tile t whenever j and t agree modulo 8. The eight tiles together hold the
+drain before each of the 1,024 beat positions, and the drain falls behind the
+next pack's accumulation, which then waits for it. ``BLOCKS`` and ``PACKS``
+are read after each part.
+
+Every run whose traffic has a fixed pace is bounded in cycles. With the
+ingress at full rate and the drain always ready, the packs of ``special``,
+``empty``, ``short_packs``, ``workload`` and ``padded`` must drain within two
+cycles for each raw beat, 2,200 cycles for each block and 1,288 cycles for
+each pack (its X chunk of 64 beats, 200 cycles of fill and its tile of 1,024
+beats). In ``stall_sweep`` the paced pack must drain within 22 cycles for
+each raw beat, its long holds, two blocks of 2,200 cycles and one pack's
+1,288, and the held short packs within their full-rate bound plus 17 cycles
+for each hold. ``padded`` also holds its measured pack to 2,200 cycles a
+block, as ``workload`` does. ``desc_errors``, ``backpressure``, ``apb`` and
+the reset runs keep their looser limits and the watchdog, because their pace
+depends on random gaps or on segment counts that the schedule does not fix.
 
 Throughput figures
 ~~~~~~~~~~~~~~~~~~
@@ -105,6 +133,11 @@ appends ``+period_ns``.
                                          asserted in mid-traffic after 15,000 cycles,
                                          after which the case is sent again
 ``random``  ``part_special``  3          random interleaving on the special values
+``x_late``  ``part_cancel``   4          the ``x_late`` order on group sums that cancel
+                                         in pairs and on products 21 to 28 binades below
+                                         a large one, so every lane's FP32 adder meets
+                                         deep cancellation and operands shifted out
+                                         into its guard and sticky bits
 ==========  ================  =========  ================================================
 
 Every run compares each drained FP32 value with the model's, in column order,
@@ -117,33 +150,18 @@ first failure with ``BENCH FAIL``. It also fails when nothing moves for 10,144
 cycles (three blocks and 4,000 cycles) or when it exceeds its watchdog. Each
 run takes well under a second in Verilator.
 
-Every run also checks the bank traffic against the schedule, because bank
-reads are part of the power that the IR figure rests on. A monitor is bound
-to the bank macro's module (``fakeregfile_128x64``) and samples its read and
-write enables and addresses at each falling edge. In every cycle the four
-banks are read together for one lane window (columns 4w to 4w+3) or one
-drain column, or not at all, and written together for one window. Each
-window of a block takes 8G lane-read cycles (56 instead of 64 in the first
-block of a pack, which reads nothing in group 0) and 8G write-back cycles,
-in window order. The drain reads columns 0 to 127 in order, only after the
-pack's last write-back has landed, and a lane of the next pack reads window
-w only after columns 4w to 4w+3 were drained. At the end each macro's reads
-must equal the schedule's total (15,744 for ``part_mixed``: 15,104 lane
-reads and 640 drain reads). Note that this monitor is the one place where a
-testbench observes anything but the ports. It watches the pins of a hard
-macro, which exist by the same module name in the RTL, in sign-off's
-flattened mutants and in the final netlist, and sign-off's design check
-accepts it. Sign-off's bench rule asks that a bench not reach inside the
-design, and the monitor is listed under Known weaknesses for that reason.
+The testbench observes the partition at its ports alone and binds nothing
+into it, as sign-off's bench rule requires. The bank traffic is checked by a
+separate white-box test (see Bank-traffic test).
 
 The testbench is registered as an extra bench in ``signoff/wge_part.toml``.
 Note that sign-off's bench and gate-level checks run only the top's
 testbench. The partition testbench runs in the coverage and mutant checks,
 so ``scripts/ci.sh`` runs the partition's design, bench and coverage
-checks. All five runs pass. On the gate level, ``scripts/part_gate_bench.sh``
-runs the same five runs on the partition's final netlist (see Own checks).
-On their own they reach 269 of the 271 lines that sign-off counts in the
-partition, and miss the same two lines of the FP32 adder as the top's
+checks. All six runs pass. On the gate level, ``scripts/part_gate_bench.sh``
+runs the same runs on the partition's final netlist (see Own checks). The
+first five on their own reach 269 of the 271 lines that sign-off counts in
+the partition, and miss the same two lines of the FP32 adder as the top's
 testbench.
 
 Each of these was seen to fail:
@@ -160,15 +178,57 @@ Each of these was seen to fail:
 * A copy that holds each block's X beats behind 9 of its dY beats, one more
   than the dY credits. The ``x_late`` run on partition 5 stopped with
   ``no progress for 10144 cycles; X credits 2, dY credits 0``.
-* Copies of the RTL with bank 3's read enable held at 1 (``BENCH FAIL: 1 of
-  the 4 banks read columns ... in one cycle``), with the accumulate
-  pipeline's busy flag inverted (``pack 0: drain read of column 0 with 4
-  lane write-backs of the pack still to land``), with the first block's
-  group 0 reads not skipped (``window 0: banks read in 64 lane cycles,
-  expected 56``), with the wait for the drain removed and with the drain
-  starting at column 1. All five runs failed on each. A copy of the
-  testbench without the monitor's binding failed with ``bank probes on 0
-  macros, expected 4``.
+
+Bank-traffic test
+~~~~~~~~~~~~~~~~~
+
+Bank reads are part of the power that the IR figure rests on, so the
+partition's bank traffic is checked against the schedule by a white-box
+test that sign-off does not run. ``tb/wge_part_whitebox_tb.sv`` instantiates
+the partition testbench unchanged and binds a monitor to the bank macro's
+module (``fakeregfile_128x64``), which samples its read and write enables
+and addresses at each falling edge. In every cycle the four banks are read
+together for one lane window (columns 4w to 4w+3) or one drain column, or
+not at all, and written together for one window. Each window of a block
+takes 8G lane-read cycles (56 instead of 64 in the first block of a pack,
+which reads nothing in group 0) and 8G write-back cycles, in window order.
+The drain reads columns 0 to 127 in order, only after the pack's last
+write-back has landed, and a lane of the next pack reads window w only after
+columns 4w to 4w+3 were drained. When the testbench has finished, each
+macro's reads must equal the schedule's total (15,744 for ``part_mixed``:
+15,104 lane reads and 640 drain reads). The monitor counts only while the
+testbench's checks are armed, so a reset in mid-traffic starts its count
+again.
+
+``scripts/part_whitebox.sh`` builds the test in Verilator with the
+partition's RTL (the files of ``designs/wge_part.json``), the register
+files' models and the kit's clock-gate cell, and runs the six runs that
+``signoff/wge_part.toml`` lists for the partition testbench. A run passes
+when the testbench prints ``BENCH PASS`` and the monitor's last line is
+``WHITEBOX PASS``. The script fails when a tool or file is missing, the
+build fails, or any run fails. All six runs pass, in under 10 s.
+
+The monitor's checks failed, while they were part of the partition
+testbench, on copies of the RTL with the accumulate pipeline's busy flag
+inverted (``pack 0: drain read of column 0 with 4 lane write-backs of the
+pack still to land``), with the first block's group 0 reads not skipped
+(``window 0: banks read in 64 lane cycles, expected 56``), with the wait for
+the drain removed and with the drain starting at column 1. As the white-box
+test, all six runs failed on a copy of the project with bank 3's read
+enable held at 1 (``WHITEBOX FAIL: 1 of the 4 banks read columns
+00000000000000000000000000000001 in one cycle (cycle 12)``), and on a copy
+of the test without the binding (``lane reads ended in block 0 window 0,
+expected 8 blocks``, followed by ``bank probes on 0 macros, expected 4``).
+The script also stopped with ``part_whitebox: FAILED: verilator is not on
+PATH`` and ``no file tb/wge_part_whitebox_tb.sv`` when those were missing.
+
+``part_cancel`` was added for two mutants that no run caught, each a
+one-bit change in one lane's FP32 adder: a bit of the leading-zero count of
+lane 3 and the sticky contribution of bit 22 of lane 2's shifted operand.
+On sign-off's mutant builds its ``dense``, ``x_late`` and ``random`` runs
+stopped on both, for example ``pack 0 column 7 row 1 (tile row 9): drained
+3b450000, expected 3b460000`` and ``pack 2 column 2 row 7 (tile row 15):
+drained b7a00000, expected b8a80000``, and passed with no mutant selected.
 
 Formal proof
 ------------
@@ -211,7 +271,7 @@ script                           check
 ``scripts/xcheck.sh``            Icarus run of the RTL from an all-X state with
                                  both resets at their minimum lengths: no
                                  control output is X or Z afterwards
-``scripts/part_gate_bench.sh``   the partition testbench's five runs, as
+``scripts/part_gate_bench.sh``   the partition testbench's runs, as
                                  ``signoff/wge_part.toml`` lists them, on the
                                  partition's final netlist in Verilator, each
                                  from three random starts and from all ones,
@@ -354,11 +414,16 @@ Known weaknesses
 ----------------
 
 The mutant draws of both levels pass their bars. The partition's draw, with
-both testbenches, catches every mutant, 30 of 30 and 20 of 20 in control
-logic (run ``wge_part_signoff_7``). Sign-off counts an extra bench towards
-the mutant bars but not at a release, where the partition's draw stays at 28
-of 30 and 18 of 20 by the top's testbench alone. The top's draw catches 29
-of 30 and 19 of 20. Its two survivors stay listed:
+both testbenches, catches 29 of 30 and 19 of 20 in control logic, and 28 of
+30 and 18 of 20 by the top's testbench alone, which is what counts at a
+release. Its two survivors are bank 3's read enable held at 1 and the
+accumulate pipeline's busy flag inverted. The first adds bank reads whose
+data no output uses. The second starts the drain a few cycles early, before
+the last window's write-backs (columns 124 to 127) have landed, while the
+drain reads column 0 first and reaches those columns over a hundred cycles
+later, so every drained value is still right. Neither shows at the
+partition's ports, and the bank-traffic test stops on both. The top's draw
+catches 29 of 30 and 19 of 20. Its two survivors stay listed:
 
 * The condition of the sequencer's new-block choice (``next_new_block``)
   inverted, in partition 1. The top always delivers a block's X rows before
@@ -378,24 +443,38 @@ of 30 and 19 of 20. Its two survivors stay listed:
   rule keeps a bench out, and its flattened mutant netlist has no name for
   the bus lines.
 
-A second draw of mutants (sign-off's mutant check with ``--seed 2``, run
-``mutants_review_1``) caught 24 of 30 at the top, under the 85% bar, and 17
-of 20 in control logic; the partition's second draw passed (28 of 30, 19 of
-20). One of the top's survivors was a gap in the cases, since no overflowing
-descriptor had bit 9 of its length set. ``desc_errors`` now has one, which
-catches it, and the draw reads 25 of 30, still under the bar. The other
-eight change an internal bus's coding, unused register-file reads, a reset
-bypass in scan mode, bit 31 of ``BLOCKS`` or the cycle count (``padded``
-2,122 cycles a block against 2,056, within the bound), or are not explained
-yet (two sequencer resets). The block count survivor needs the last dY beat
-of a block held for more than one cycle. The run record lists each with
-what was read.
+Sign-off's mutant check was also run with ``--seed 2`` and ``--seed 3`` at
+both levels (run ``mutants_review_2``). Every draw passes both bars:
 
-The partition testbench's bank-traffic monitor is bound into the design at
-the bank macros. It observes only the pins of a hard macro, and it runs
-unchanged on the RTL, on sign-off's flattened mutants and on the final
-netlist, but it does reach inside the design under test, which sign-off's
-bench rule asks a bench not to do. Sign-off's design check passed it.
+========  =======  ============  ============
+level     draw     all           control
+========  =======  ============  ============
+rata_wge  default  29 of 30      19 of 20
+rata_wge  seed 2   26 of 30      17 of 20
+rata_wge  seed 3   29 of 30      16 of 20
+wge_part  default  29 of 30      19 of 20
+wge_part  seed 2   28 of 30      18 of 20
+wge_part  seed 3   28 of 30      19 of 20
+========  =======  ============  ============
+
+The top's second draw read 25 of 30 before ``stall_sweep``, which catches
+its block-count mutant (``BLOCKS`` read 320 after 16 blocks). That mutant
+counts the cycles in which a block's last dY beat waits to be sent, which
+is exactly one a block unless the ingress falls behind the engine.
+``part_cancel`` catches two mutants of the partition's FP32 adders. The
+survivors that remain change only the coding of the broadcast bus (the
+broadcast's RTL assertion of the toggle bounds stops the ``workload`` run on
+each), register-file reads that no output uses, the write clock edge of an X
+buffer slot that is not read at the time, the drain's start by a few cycles,
+registers that a reset of 32 cycles clears through their inputs, a segment
+start that every idle cycle of the mask generator clears anyway, a reset
+bypass for scan mode or the arming of RTL assertions, bit 31 of ``BLOCKS``,
+the rate within the bound of 2,200 cycles a block, or the sequencer's
+new-block and drain-wait choices where the top's beat order or an earlier,
+stricter check decides. The run record gives each survivor with its reason.
+
+The bank-traffic test runs outside sign-off, so what it catches counts in
+no draw and at no release.
 
 The top's clock-tree stage did not repeat run to run while it ended with an
 ``optimize_mirroring`` after its repairs: four runs on one placed database

@@ -441,7 +441,78 @@ def part_special_case():
                 {0: check_special_first, 1: check_mixed_values})
 
 
-PART_BUILDERS = (part_mixed_case, part_special_case)
+def cancelling_dense(rng, kept):
+    """Dense pack whose group sums cancel in pairs, leaving a small remainder that the next large group sum meets."""
+    def large_x():
+        return rng.choice([code for code in NONZERO_X if 0x20 <= code & 0x7F < 0x60])
+
+    def large_dy():
+        return rng.choice([code for code in NONZERO_DY if 0x20 <= code & 0x7F < 0x58])
+
+    def small_x():
+        return rng.randrange(0x01, 0x20) | rng.choice((0x00, 0x80))
+
+    def small_dy():
+        return rng.randrange(0x01, 0x30) | rng.choice((0x00, 0x80))
+
+    x_dense = [[X_ZERO] * kept for _ in range(model.ROWS)]
+    dy_dense = [[DY_ZERO] * kept for _ in range(model.COLUMNS)]
+    for first in range(0, kept - 2 * DEPTH + 1, 2 * DEPTH):
+        # Group g holds a large product and small ones; group g+1 takes the large product back
+        for i in range(model.ROWS):
+            x_dense[i][first] = x_dense[i][first + DEPTH] = large_x()
+            for t in range(1, DEPTH):
+                x_dense[i][first + t] = small_x()
+                x_dense[i][first + DEPTH + t] = small_x()
+        for j in range(model.COLUMNS):
+            code = large_dy()
+            dy_dense[j][first] = code
+            dy_dense[j][first + DEPTH] = code ^ 0x80
+            for t in range(1, DEPTH):
+                dy_dense[j][first + t] = small_dy()
+                dy_dense[j][first + DEPTH + t] = small_dy()
+    return pad_dense(kept, x_dense, dy_dense)
+
+
+def far_dense(rng, kept):
+    """Dense pack that adds products of one or two significant bits 21 to 28 binades below a large product."""
+    def e4m3(exponent, mantissa):
+        return (exponent + 7) << 3 | mantissa
+
+    def e5m2(exponent, mantissa):
+        return (exponent + 15) << 2 | mantissa if exponent >= -14 else mantissa | 2 >> (-15 - exponent)
+
+    x_dense = [[X_ZERO] * kept for _ in range(model.ROWS)]
+    dy_dense = [[DY_ZERO] * kept for _ in range(model.COLUMNS)]
+    for first in range(0, kept - 4 * DEPTH + 1, 4 * DEPTH):
+        # Groups: a large product, a small one, the large product taken back, another small one
+        for i in range(model.ROWS):
+            exponent = rng.randrange(4)
+            mantissa = rng.choice((0, 0, 0, rng.randrange(8)))
+            x_dense[i][first] = x_dense[i][first + 2 * DEPTH] = e4m3(exponent, mantissa)
+            x_dense[i][first + DEPTH] = e4m3(-6, rng.choice((0, 2, 4, 4, 6))) | rng.choice((0x00, 0x80))
+            x_dense[i][first + 3 * DEPTH] = e4m3(-6, rng.randrange(8)) | rng.choice((0x00, 0x80))
+        for j in range(model.COLUMNS):
+            exponent = rng.randrange(4, 10)
+            code = e5m2(exponent, rng.choice((0, 0, rng.randrange(4)))) | rng.choice((0x00, 0x80))
+            dy_dense[j][first] = code
+            dy_dense[j][first + 2 * DEPTH] = code ^ 0x80
+            dy_dense[j][first + DEPTH] = e5m2(exponent - rng.randrange(15, 20), 0) | rng.choice((0x00, 0x80))
+            dy_dense[j][first + 3 * DEPTH] = e5m2(exponent - rng.randrange(15, 20), 0) | rng.choice((0x00, 0x80))
+    return pad_dense(kept, x_dense, dy_dense)
+
+
+def part_cancel_case():
+    rng = random.Random(1313)
+    packs = [cancelling_dense(rng, kept) for kept in (32, 32)] + [far_dense(rng, kept) for kept in (32, 32)]
+    return Case("part_cancel", "Two packs of 32 dense tokens whose group sums cancel in pairs (a large product and "
+                "small ones, then the large product with its sign flipped and other small ones), so each entry "
+                "falls to a remainder many binades below the large products, which the next pair then meets. Then "
+                "two packs of 32 tokens that add a product of one or two significant bits 21 to 28 binades below "
+                "a large product, mostly a power of two, in both signs, and take the large product back.", packs)
+
+
+PART_BUILDERS = (part_mixed_case, part_special_case, part_cancel_case)
 
 
 # Output

@@ -59,6 +59,7 @@ plusargs = [
     "+test=x_late +part=2 +case=part_special +seed=2",
     "+test=random +part=7 +seed=3 +invert=random +reset_at=15000",
     "+test=random +part=3 +case=part_special +seed=4",
+    "+test=x_late +part=4 +case=part_cancel +seed=6",
 ]
 
 # Faults planted in a copy of the project, each of which a test must catch

@@ -34,6 +34,16 @@ module rata_wge_tb;
   localparam longint STREAM_BOUND = 4096 / `WGE_DEPTH * 1100 / 1024;
   localparam longint SHORT_BOUND = 4096 / `WGE_DEPTH + 200;
 
+  // A pack's first X chunk, the pipeline fill and its last tile's drain bound the cycles a pack adds beyond its blocks and beats
+  localparam longint PACK_BOUND = 64 + 200 + TILE_BEATS;
+
+  // Raw beats in one period of the ingress order, and the stall sweep's pace: with 20 idle cycles after each
+  // beat the ingress takes over 4,000 cycles for a period against a block's 2,048, so the engine waits at every beat
+  localparam int PERIOD_BEATS = 192;
+  localparam int SWEEP_PACE = 20;
+  localparam int SWEEP_HOLD = 150;
+  localparam int DRAIN_HOLD = 16;
+
   // Own descriptors (length 0, so they carry no raw beats)
   localparam logic [31:0] DESC_EMPTY = 32'h0000_0000;
   localparam logic [31:0] DESC_EMPTY_LAST = 32'h0400_0000;
@@ -128,6 +138,9 @@ module rata_wge_tb;
   int desc_gap_pct;
   int drn_ready_pct;
   bit drn_long_holds;
+  int ing_pace;
+  int ing_pause_left;
+  int drn_sweep_hold;
 
   // Synchronized resets, two flip-flops each
   wire core_in_reset = !core_sync[1];
@@ -317,6 +330,13 @@ module rata_wge_tb;
     end
   end
 
+  // Idle cycles before raw beat n of a pack in the stall sweep, with one longer hold in each period
+  // at a position that moves by 67 beats from period to period
+  function automatic int ingress_pause(input int beat);
+    if (beat % PERIOD_BEATS == (67 * (beat / PERIOD_BEATS) + 5) % PERIOD_BEATS) return ing_pace + SWEEP_HOLD;
+    return ing_pace;
+  endfunction
+
   // Drive raw ingress beats
   always @(posedge clk) begin
     if (ing_valid && ing_ready) begin
@@ -338,13 +358,14 @@ module rata_wge_tb;
       ing_stale = 1'b1;
     end else if (ing_valid && !ing_ready && !ing_stale) begin
       ing_valid <= 1'b1;
-    end else if (segment_position < segment_count && $urandom_range(99) >= ing_gap_pct) begin
+    end else if (segment_position < segment_count && ing_pause_left == 0 && $urandom_range(99) >= ing_gap_pct) begin
       ing_valid <= 1'b1;
       ing_data <= ing_mem[segment_first[segment_position] + segment_offset];
       ing_offered_segment = segment_position;
       ing_offered_first = segment_offset == 0;
       ing_stale = 1'b0;
       segment_offset++;
+      if (ing_pace > 0) ing_pause_left = ingress_pause(segment_offset);
       if (segment_offset == segment_length[segment_position]) begin
         segment_position++;
         segment_offset = 0;
@@ -355,6 +376,7 @@ module rata_wge_tb;
       ing_valid <= 1'b0;
       ing_data <= random_beat();
       ing_stale = 1'b0;
+      if (ing_pause_left > 0) ing_pause_left--;
     end
   end
 
@@ -423,6 +445,11 @@ module rata_wge_tb;
     end else if (drain_check_enabled && drn_valid) begin
       if (tile_position >= tile_queue_count) fail("drn_valid is 1 with no tile outstanding");
       else if (drn_ready) check_drain_beat();
+    end
+
+    // Hold the drain before beat j of tile t when j and t agree modulo 8, so eight tiles hold it before every beat position
+    if (drn_sweep_hold > 0 && !core_in_reset && drn_valid && drn_ready && drain_beat % 8 == tile_position % 8) begin
+      drn_hold_left = drn_sweep_hold;
     end
 
     // Choose the next drn_ready
@@ -798,6 +825,19 @@ module rata_wge_tb;
     return bits;
   endfunction
 
+  function automatic int beats_of(input int first_pack, input int packs);
+    int sum;
+    sum = 0;
+    for (int k = first_pack; k < first_pack + packs; k++) sum += pack_ing_count[k];
+    return sum;
+  endfunction
+
+  // Cycles that packs may take at full rate with the drain always ready: two cycles a raw beat for the
+  // ingress, the sustained rate for each block, and each pack's X chunk, fill and drain
+  function automatic int full_rate_bound(input int first_pack, input int packs);
+    return 2 * beats_of(first_pack, packs) + int'(STREAM_BOUND) * blocks_of(first_pack, packs) + int'(PACK_BOUND) * packs;
+  endfunction
+
   // Check the counters once every queued tile has drained
   task automatic check_counters(input int packs, input int blocks, input logic [3:0] error_bits);
     apb_check(REG_PACKS, packs);
@@ -825,7 +865,7 @@ module rata_wge_tb;
     wait_ingress(1, 20000);
     apb_read(REG_STATUS, status);
     if (status !== 32'h1) fail($sformatf("STATUS reads %h during the pack, expected busy", status));
-    wait_tiles(tile_queue_count, 150000);
+    wait_tiles(tile_queue_count, full_rate_bound(first, packs));
 
     // Throughput from the first accepted beat to the first drain beat
     cycles = tile_first_cycle[0] - segment_accept_cycle[0];
@@ -858,15 +898,17 @@ module rata_wge_tb;
     queue_tile(pack_tile[measured], pack_finite[measured]);
     queue_descriptors(measured);
     enable_ports();
-    wait_tiles(measured_tile, 150000);
+    wait_tiles(measured_tile, full_rate_bound(first, measured - first));
     @(negedge clk);
     queue_ingress(measured, segment);
     for (int k = measured + 1; k < first + packs; k++) queue_pack(k);
     note($sformatf("pack %0d streams alone: %0d blocks, %0d raw beats", measured - first, pack_blocks[measured], pack_ing_count[measured]));
-    wait_tiles(tile_queue_count, 200000);
+    wait_tiles(tile_queue_count, full_rate_bound(measured, first + packs - measured));
 
     cycles = tile_first_cycle[measured_tile] - segment_accept_cycle[segment];
     $display("FIGURE cycles_per_block_padded %0d", cycles / longint'(pack_blocks[measured]));
+    if (cycles / longint'(pack_blocks[measured]) > STREAM_BOUND)
+      fail($sformatf("the padded pack's rate is over %0d cycles per block", STREAM_BOUND));
 
     check_counters(packs, blocks_of(first, packs), errors_of(first, packs));
   endtask
@@ -875,7 +917,7 @@ module rata_wge_tb;
     int first;
     int packs;
     run_cases_full_rate(name, first, packs);
-    wait_tiles(tile_queue_count, 150000);
+    wait_tiles(tile_queue_count, full_rate_bound(first, packs));
     check_counters(packs, blocks_of(first, packs), errors_of(first, packs));
   endtask
 
@@ -885,7 +927,7 @@ module rata_wge_tb;
     longint cycles;
 
     run_cases_full_rate("short_packs", first, packs);
-    wait_tiles(tile_queue_count, 150000);
+    wait_tiles(tile_queue_count, full_rate_bound(first, packs));
 
     // Back-to-back rate from the first tile to the last
     cycles = tile_first_cycle[packs - 1] - tile_first_cycle[0];
@@ -935,6 +977,56 @@ module rata_wge_tb;
     drn_long_holds = 1'b0;
     drn_ready_pct = 100;
     check_counters(packs, blocks_of(first, packs), errors_of(first, packs));
+  endtask
+
+  // Stall the engine at every beat position: a paced ingress, then drain holds
+  task automatic run_stall_sweep();
+    int first;
+    int packs;
+    int short_first;
+    int short_packs;
+    int periods;
+    int holds;
+    longint start;
+    longint cycles;
+    longint bound;
+
+    load_case("workload", first, packs);
+    load_case("short_packs", short_first, short_packs);
+    power_on_reset();
+
+    // Ingress paced so that the engine waits for every raw beat
+    ing_pace = SWEEP_PACE;
+    ing_pause_left = 0;
+    queue_packs(first, packs);
+    enable_ports();
+    periods = (beats_of(first, packs) + PERIOD_BEATS - 1) / PERIOD_BEATS;
+    bound = longint'(beats_of(first, packs)) * (SWEEP_PACE + 2) + longint'(periods) * SWEEP_HOLD + 2 * STREAM_BOUND + PACK_BOUND;
+    wait_ingress(1, 20000);
+    start = segment_accept_cycle[0];
+    wait_tiles(tile_queue_count, int'(bound));
+    cycles = clk_cycle - start;
+    note($sformatf("paced ingress: %0d raw beats with %0d idle cycles after each, %0d holds of %0d, tile drained after %0d cycles (bound %0d)",
+                   beats_of(first, packs), SWEEP_PACE, periods, SWEEP_HOLD, cycles, bound));
+    if (cycles > bound) fail($sformatf("the paced pack took %0d cycles, over the bound of %0d", cycles, bound));
+    check_counters(packs, blocks_of(first, packs), errors_of(first, packs));
+
+    // Short packs at full rate, with the drain held before every beat position over eight tiles
+    ing_pace = 0;
+    drn_sweep_hold = DRAIN_HOLD;
+    drn_hold_left = DRAIN_HOLD;
+    holds = TILE_BEATS / 8;
+    bound = full_rate_bound(short_first, short_packs) + longint'(short_packs) * holds * (DRAIN_HOLD + 1);
+    start = clk_cycle;
+    queue_packs(short_first, short_packs);
+    wait_tiles(tile_queue_count, int'(bound));
+    cycles = clk_cycle - start;
+    note($sformatf("drain held %0d times a tile for %0d cycles: %0d packs drained after %0d cycles (bound %0d)", holds, DRAIN_HOLD,
+                   short_packs, cycles, bound));
+    if (cycles > bound) fail($sformatf("the held drain took %0d cycles, over the bound of %0d", cycles, bound));
+    drn_sweep_hold = 0;
+    check_counters(packs + short_packs, blocks_of(first, packs) + blocks_of(short_first, short_packs),
+                   errors_of(first, packs) | errors_of(short_first, short_packs));
   endtask
 
   task automatic run_desc_errors();
@@ -1500,6 +1592,9 @@ module rata_wge_tb;
     desc_gap_pct = 0;
     drn_ready_pct = 100;
     drn_long_holds = 1'b0;
+    ing_pace = 0;
+    ing_pause_left = 0;
+    drn_sweep_hold = 0;
     phase_tracking = 1'b0;
     for (int bin = 0; bin < 8; bin++) phase_hits[bin] = 0;
     desc_fill = 0;
@@ -1577,6 +1672,7 @@ module rata_wge_tb;
       "reset_core": run_reset_core();
       "reset_apb": run_reset_apb();
       "reset_both": run_reset_both();
+      "stall_sweep": run_stall_sweep();
       default: fail($sformatf("unknown run '%s'", test_name));
     endcase
 
