@@ -344,6 +344,36 @@ drive the synchronized resets directly, so that the tester controls the
 resets in capture. In functional operation ``test_mode`` and ``scan_en``
 must be 0.
 
+Registers
+---------
+
+Software reaches the block's registers over APB. The document "Rata-WGE
+interface", section "Registers", gives their fields, reset values and access
+rules, and the outcome of accesses that meet traffic or a reset.
+
+======  ==============  ======  ==============================================
+offset  name            domain  use
+======  ==============  ======  ==============================================
+0x00    ``ID``          APB     identity and version, 0x57470202 as built
+0x04    ``CORE_STATE``  APB     the core is in reset
+0x10    ``CTRL``        core    opens the descriptor and ingress ports
+0x14    ``STATUS``      core    a pack is in the engine or its tile is draining
+0x18    ``ERROR``       core    descriptor errors, cleared by writing 1
+0x1C    ``PACKS``       core    tiles drained since the core reset
+0x20    ``BLOCKS``      core    blocks sent since the core reset
+0x24    ``PADDING``     core    padding tokens dropped since the core reset
+======  ==============  ======  ==============================================
+
+Release 1.1 adds ``PADDING`` and sets the version field of ``ID`` (bits 15:8)
+to 0x02. Release 1.0 reads 0x01 there and answers offset 0x24 with
+``apb_pslverr``, so check the version before you read ``PADDING``.
+
+The three counters wrap at 2\ :sup:`32` and only ``rst_n`` clears them.
+Measure a run by the difference of two reads, modulo 2\ :sup:`32`.
+``PADDING`` counts a pack when its accumulation starts. If you read ``PACKS``
+first and ``PADDING`` after it, the padding covers every pack that ``PACKS``
+has counted, and possibly packs that are still in the engine.
+
 Scan
 ----
 

@@ -9,6 +9,10 @@ at the ports and registers of the top level ``rata_wge``, fully enough to build
 a testbench from. The arithmetic is specified in the section "Arithmetic" below,
 and the reference model in ``model/`` computes it bit for bit.
 
+This document describes release 1.1. Release 1.0 lacks the register
+``PADDING``, and its ``ID`` reads version 0x01. Everything else in this
+document applies to both releases.
+
 Terms
 -----
 
@@ -248,16 +252,20 @@ to them is passed to the core through a handshake and completes with
 =======  ==============  ======  =========  =====================================
 offset   name            access  reset      fields
 =======  ==============  ======  =========  =====================================
-0x00     ``ID``          RO      see below  31:16 0x5747, 15:8 version 0x01, 7:0 d
+0x00     ``ID``          RO      see below  31:16 0x5747, 15:8 version, 7:0 d
 0x04     ``CORE_STATE``  RO      1          0 ``in_reset``: the core is in reset, as seen from the APB side
 0x10     ``CTRL``        RW      0          0 ``enable``: open the descriptor and ingress ports
 0x14     ``STATUS``      RO      0          0 ``busy``: a pack is in the engine or its tile is not fully drained
 0x18     ``ERROR``       RW1C    0          0 ``zero_length``, 1 ``start``, 2 ``overflow``, 3 ``count``
 0x1C     ``PACKS``       RO      0          packs whose last drain beat has been accepted, modulo 2\ :sup:`32`
 0x20     ``BLOCKS``      RO      0          blocks sent to the partitions, short and zero blocks included, modulo 2\ :sup:`32`
+0x24     ``PADDING``     RO      0          padding tokens dropped since the core reset, modulo 2\ :sup:`32`
 =======  ==============  ======  =========  =====================================
 
-``ID`` reads 0x57470102 as built (d = 2).
+The version field of ``ID`` is 0x02 in release 1.1 and 0x01 in release 1.0, so
+``ID`` reads 0x57470202 as built (d = 2), and 0x57470102 in release 1.0.
+Release 1.0 has no ``PADDING``. There, offset 0x24 is answered like any other
+unmapped offset.
 
 * Writes to read-only registers and to reserved bits are ignored and complete
   without an error.
@@ -268,25 +276,42 @@ offset   name            access  reset      fields
 * ``apb_prdata`` is valid in the cycle in which ``apb_pready`` is 1 for a read,
   and 0 in every other cycle.
 
+Padding count
+~~~~~~~~~~~~~
+
+Each pack adds its N - T padding tokens to ``PADDING``, with N the pack length
+and T its kept token count as the descriptor rules leave them (sections
+"Descriptor errors" and "Compaction"). A token position is counted once, although
+it arrives in every X and dY beat of its chunk. Tokens at N and above in the last
+chunk are not padding and are never counted. A pack with N = 0 adds 0, and a
+pack without kept tokens adds N.
+
+The engine adds a pack's whole count when it starts the pack's accumulation,
+before the first block of the pack is sent to the partitions. A pack's padding is
+therefore included once ``BLOCKS`` has counted any block of the pack, and always
+once ``PACKS`` has counted the pack. It is never included before the pack's last
+descriptor has been accepted. To get a count that covers the packs that
+``PACKS`` reports, read ``PACKS`` first and ``PADDING`` after it.
+
 Conflicts
 ~~~~~~~~~
 
-=====================================================  ==========================================
-requests that meet                                     outcome
-=====================================================  ==========================================
-``ERROR`` write of 1 and a new error on the same bit    the bit stays 1
+=========================================================  ==========================================
+requests that meet                                         outcome
+=========================================================  ==========================================
+``ERROR`` write of 1 and a new error on the same bit       the bit stays 1
 in the same core cycle
-``CTRL.enable`` cleared during a pack                  the ports close at the next beat boundary;
-                                                       the engine finishes everything already
-                                                       accepted, and accepts the rest once enabled
-``PACKS`` or ``BLOCKS`` read while it counts           the value before or after the count; the
-                                                       order is free
-descriptor and ingress of one pack                     the ingress waits for the pack's last
-                                                       descriptor
-next pack's descriptors while a pack is in the table   ``desc_ready`` stays 0 until the table is free
-drain back-pressure against accumulation               accumulation waits, no entry is overwritten
-                                                       before it is drained
-=====================================================  ==========================================
+``CTRL.enable`` cleared during a pack                      the ports close at the next beat boundary;
+                                                           the engine finishes everything already
+                                                           accepted, and accepts the rest once enabled
+``PACKS``, ``BLOCKS`` or ``PADDING`` read while it counts  the value before or after the count; the
+                                                           order is free
+descriptor and ingress of one pack                         the ingress waits for the pack's last
+                                                           descriptor
+next pack's descriptors while a pack is in the table       ``desc_ready`` stays 0 until the table is free
+drain back-pressure against accumulation                   accumulation waits, no entry is overwritten
+                                                           before it is drained
+=========================================================  ==========================================
 
 Resets
 ------
@@ -303,10 +328,10 @@ reset        minimum length                       what it does alone
 ===========  ===================================  ====================================================
 ``rst_n``    32 ``clk`` cycles and 3 ``pclk``     clears the whole engine: segment table state,
              cycles                               residues, queued beats, partitions and the
-                                                  undrained tile. ``CTRL``, ``ERROR``, ``PACKS``
-                                                  and ``BLOCKS`` return to their reset values.
-                                                  APB keeps working; core-register accesses get
-                                                  ``apb_pslverr``.
+                                                  undrained tile. ``CTRL``, ``ERROR``, ``PACKS``,
+                                                  ``BLOCKS`` and ``PADDING`` return to their reset
+                                                  values. APB keeps working; core-register
+                                                  accesses get ``apb_pslverr``.
 ``presetn``  3 ``pclk`` cycles                    clears the APB interface only. The core and its
                                                   registers keep running and keep their values.
 ===========  ===================================  ====================================================
@@ -320,7 +345,9 @@ The core is in reset from the second rising edge of ``clk`` at which
 completes before that edge is lost with the rest of the engine's state.
 The core leaves reset at the second rising edge of ``clk`` at which
 ``rst_n`` is sampled high. ``CTRL.enable`` is then 0, so the ports stay
-closed until you set it again.
+closed until you set it again. A core reset in the middle of a pack leaves
+``PADDING`` at 0, whether or not the pack had been counted, and the packs
+sent after the reset are counted from 0.
 
 ``CORE_STATE.in_reset`` follows the core's reset through a two-flip-flop
 synchronizer in the APB domain. It can therefore read 1 for up to three

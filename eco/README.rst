@@ -1,0 +1,60 @@
+ECO 1
+=====
+
+ECO 1 turns release 1.0 of ``rata_wge`` into release 1.1. It adds one
+read-only register in the core clock domain, ``PADDING`` at offset 0x24, which
+counts the padding tokens that the engine has dropped since the core reset, and
+it sets the version field of ``ID`` to 0x02. The document "Rata-WGE interface"
+specifies the register in its sections "Registers" and "Padding count".
+
+The files of release 1.0 under ``rtl/``, ``model/``, ``tb/`` and ``tests/`` are
+not edited. The change is held in three patches, which apply in this order to a
+copy of the repository with ``patch -p1 --no-backup-if-mismatch``:
+
+======================  =================================================================
+patch                   contents
+======================  =================================================================
+``01-rtl.patch``        the counter in the core registers, fed with the pack's token and
+                        kept counts from the segment table, its decode in the APB bridge,
+                        and ``ID`` version 0x02
+``02-model.patch``      the padding of a pack and of a run of packs in the reference model,
+                        its tests, and the case generator, which writes ``padding.hex``
+                        into every top case; also the generated ``padding.hex`` files and
+                        the cases' README
+``03-testbench.patch``  the ``PADDING`` checks of the top testbench in
+                        ``tb/rata_wge_tb_padding.svh``, the calls to them and the new
+                        ``ID`` value in ``tb/rata_wge_tb.sv``
+======================  =================================================================
+
+To build a patched copy outside the repository and check the model and cases
+in it, run this from the repository's root::
+
+    copy=/tmp/rata_wge_eco1
+    mkdir $copy
+    git archive HEAD | tar -x -C $copy
+    for name in 01-rtl 02-model 03-testbench; do
+        patch -d $copy -p1 --no-backup-if-mismatch < eco/$name.patch
+    done
+    cd $copy
+    python3 -m pytest -q model/
+    python3 model/gen_cases.py --check
+
+The generated case files are carried in ``02-model.patch``. To write them
+again from the patched generator, run ``python3 model/gen_cases.py`` in the
+copy, which must give the same files.
+
+The testbench reads its cases from ``tests/cases`` below the folder that it runs
+in, or from the folder that the plusarg ``+cases=`` names. A bench that is built
+from a patched copy but runs from the repository's root must add ``+cases=``
+with the copy's ``tests/cases`` to every run. Otherwise it reads the released
+cases, which have no ``padding.hex``, and every run fails.
+
+The testbench reads ``PADDING`` in every run of ``designs/rata_wge.json``. Once
+a run's packs have drained, it compares the register with the sum of the
+model's padding over the packs sent since the last core reset. During traffic,
+it requires the padding of a whole number of packs, between the packs that
+``PACKS`` and ``BLOCKS`` show started and those whose last descriptor was
+accepted. The ``apb``, ``reset_core``, ``reset_apb`` and ``reset_both`` runs
+also check the reset value, the refusal while the core is in reset, that a
+write is ignored, that ``presetn`` keeps the count, and that a core reset in
+the middle of a pack leaves 0 and the packs after it are counted again.
