@@ -170,4 +170,5 @@ part-final: part-route
 	    env VIEW_CORNER=typical $(OPENROAD) $(PART_FLOW)/views.tcl
 
 -include flow/rata_wge/rules.mk
+-include flow/eco1/rules.mk
 include flow/handoff.mk

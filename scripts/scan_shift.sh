@@ -7,10 +7,11 @@ flow_home=${FLOW_HOME:-/opt/orfs/flow}
 kit_models=$flow_home/platforms/asap7/verilog/stdcell
 
 usage() {
-    echo "usage: scripts/scan_shift.sh [wge_part|rata_wge] [--odb FILE] [--netlist FILE] [--part-netlist FILE] [--out DIR]"
+    echo "usage: scripts/scan_shift.sh [wge_part|rata_wge] [--odb FILE] [--netlist FILE] [--part-netlist FILE] [--chain-reports PREFIX] [--out DIR]"
     echo "  --odb           database to write the netlist from (default: the level's latest stage)"
     echo "  --netlist       simulate this netlist as it is"
     echo "  --part-netlist  partition netlist under the top (default: written from the partition's latest stage)"
+    echo "  --chain-reports the top's chain reports, PREFIX_clk.txt and PREFIX_pclk.txt (default: the top's scan stage)"
 }
 
 fail() {
@@ -23,6 +24,7 @@ level=wge_part
 odb=""
 netlist=""
 part_netlist=""
+top_reports=""
 out=""
 while [ $# -gt 0 ]; do
     case $1 in
@@ -30,6 +32,7 @@ while [ $# -gt 0 ]; do
         --odb) odb=$(realpath -m "${2:?}"); shift 2 ;;
         --netlist) netlist=$(realpath -m "${2:?}"); shift 2 ;;
         --part-netlist) part_netlist=$(realpath -m "${2:?}"); shift 2 ;;
+        --chain-reports) top_reports=$(realpath -m "${2:?}"); shift 2 ;;
         --out) out=$(realpath -m "${2:?}"); shift 2 ;;
         -h|--help) usage; exit 0 ;;
         *) usage >&2; fail "unknown argument $1" ;;
@@ -73,7 +76,7 @@ case $level in
         ;;
     rata_wge)
         chains=18
-        top_reports=$root/build/rata_wge/reports/3_1_scan_chain
+        top_reports=${top_reports:-$root/build/rata_wge/reports/3_1_scan_chain}
 
         # Chains 2p and 2p+1 are partition p's chains 0 and 1, and chains 16 and 17 are the
         # top's clk and pclk chains, each listed as chain 0 in its clock's report.
