@@ -303,3 +303,15 @@ diff -ruN a/tb/rata_wge_tb_padding.svh b/tb/rata_wge_tb_padding.svh
 +    check_counters(packs_b + packs, blocks_of(first_b, packs_b) + blocks_of(first, packs),
 +                   errors_of(first_b, packs_b) | errors_of(first, packs));
 +  endtask
+diff -ruN a/tb/xcheck/rata_wge_xcheck_tb.v b/tb/xcheck/rata_wge_xcheck_tb.v
+--- a/tb/xcheck/rata_wge_xcheck_tb.v
++++ b/tb/xcheck/rata_wge_xcheck_tb.v
+@@ -9,7 +9,7 @@
+   localparam integer IDLE_CYCLES = 300;
+   localparam integer APB_TIMEOUT = 100;
+   localparam integer WATCHDOG_NS = 20000;
+-  localparam [31:0] ID_VALUE = {16'h5747, 8'h01, 8'd`WGE_DEPTH};
++  localparam [31:0] ID_VALUE = {16'h5747, 8'h02, 8'd`WGE_DEPTH};
+ 
+   // Ports of the design
+   reg          clk;

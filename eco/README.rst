@@ -23,7 +23,8 @@ patch                   contents
                         the cases' README
 ``03-testbench.patch``  the ``PADDING`` checks of the top testbench in
                         ``tb/rata_wge_tb_padding.svh``, the calls to them and the new
-                        ``ID`` value in ``tb/rata_wge_tb.sv``
+                        ``ID`` value in ``tb/rata_wge_tb.sv``, and the new ``ID`` value
+                        in the four-state testbench ``tb/xcheck/rata_wge_xcheck_tb.v``
 ======================  =================================================================
 
 To build a patched copy outside the repository and check the model and cases
@@ -58,3 +59,34 @@ accepted. The ``apb``, ``reset_core``, ``reset_apb`` and ``reset_both`` runs
 also check the reset value, the refusal while the core is in reset, that a
 write is ignored, that ``presetn`` keeps the count, and that a core reset in
 the middle of a pack leaves 0 and the packs after it are counted again.
+
+Building the ECO
+----------------
+
+``make eco1-views`` builds release 1.1 into ``build/eco1`` from release 1.0's
+top database, which it builds first if needed. The stages are scripted in
+``flow/eco1/`` and each saves its database:
+
+==================  ==============================================================
+stage               what it does
+==================  ==============================================================
+``eco1-src``        applies the patches to ``build/eco1/src``, rewriting only files
+                    whose content changed
+``synth``           synthesises the patched RTL with the top's settings
+``eco_diff``        compares the netlist with release 1.0's, input by input, and
+                    writes the cones of the changed and added registers
+                    (``cones.json``)
+``eco1_netlist``    puts the cones into release 1.0's final database, sweeps the
+                    gates that nothing reads, and joins the added registers to the
+                    clock leaf, scan enable and scan chain of their neighbours
+``eco1_place``      places and repairs the new cells with every released cell held
+``eco1_route``      routes the new nets, the changed ones and the released nets that
+                    cross a new cell, with every other wire held
+``eco1_timing``     threshold-voltage swaps of the ECO's cells on the extracted wires
+fill to views       the top's own fill, GDS, final timing and view stages
+==================  ==============================================================
+
+``signoff/rata_wge_eco1.toml`` signs the result off against the top's locked
+limits, with a ``[frozen]`` table against release 1.0's final database, and
+``scripts/own_checks.sh --top eco1`` runs the project's own checks on it. The
+run record ``rata_wge_eco1_1`` gives the figures.

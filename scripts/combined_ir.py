@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import hashlib
 import json
 import os
 import re
@@ -200,6 +201,30 @@ def check_same_partition(top, part, top_folder, part_folder):
         raise InputError(f"{top_folder} read {name} {top_hash[:12]}, {part_folder} read {part_hash[:12]}")
 
 
+def shown(path):
+    """A path as sign-off lists its inputs: from the project's root, or in full outside it."""
+    path = os.path.abspath(path)
+    return os.path.relpath(path, ROOT) if os.path.commonpath([path, ROOT]) == ROOT else path
+
+
+def check_top_database(top, top_folder, top_def):
+    """The top's DEF must lie beside the database that the top's sign-off read."""
+    database = os.path.join(os.path.dirname(os.path.abspath(top_def)), "6_final.odb")
+    name = shown(database)
+    recorded = top[0].get("inputs", {}).get(name)
+    if not recorded:
+        raise InputError(f"{top_folder} did not read {name}, the database beside {top_def}")
+    digest = hashlib.sha256()
+    try:
+        with open(database, "rb") as source:
+            for block in iter(lambda: source.read(1 << 20), b""):
+                digest.update(block)
+    except OSError as error:
+        raise InputError(f"{database} unread: {error}")
+    if digest.hexdigest() != recorded:
+        raise InputError(f"{name} changed since {top_folder} read it")
+
+
 def analyse(args):
     lines = []
 
@@ -220,6 +245,7 @@ def analyse(args):
                              f"{PEAK_RUN}, so its peak power is unknown")
     bumps = read_bumps(args.bumps)
     check_bump_feed(top, args.top, bumps)
+    say(f"combined_ir: top {shown(args.top)} with {shown(args.top_def)}, partition {shown(args.part)}")
     say(f"combined_ir: peak-power run {PEAK_RUN}; top analysed at {top_mw:.2f} mW and each partition at "
         f"{part_in_top_mw:.2f} mW in it, partition analysed at {part_mw:.2f} mW")
 
@@ -234,6 +260,7 @@ def analyse(args):
     # Place the partitions
     width, height = read_macro_size(args.part_lef)
     placements = read_placements(args.top_def)
+    check_top_database(top, args.top, args.top_def)
     say(f"combined_ir: {len(placements)} {PARTITION} instances of {width:.3f} x {height:.3f} um in {args.top_def}")
     for instance, (origin_x, origin_y, orientation) in sorted(placements.items()):
         say(f"combined_ir: {instance} {ORIENTATIONS.get(orientation, orientation)} at ({origin_x:.3f}, {origin_y:.3f})")

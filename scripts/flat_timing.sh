@@ -23,6 +23,25 @@ for file in $top_build/1_synth.platform.tcl $part_build/1_synth.platform.tcl \
     $part_signoff/layout/final.v $part_signoff/parasitics/SS.spef $part_signoff/parasitics/FF.spef; do
     [ -s "$file" ] || fail "missing input $file"
 done
+echo "flat_timing: top $top_build with sign-off $top_signoff, partition $part_build with sign-off $part_signoff"
+
+# Check that the top's sign-off judged the top's database
+# The build and sign-off folders are given apart, so one release's build could
+# otherwise be timed with another release's netlist and parasitics.
+report=$top_signoff/report.json
+database=$top_build/6_final.odb
+[ -s "$report" ] || fail "missing input $report"
+[ -s "$database" ] || fail "missing input $database"
+recorded=$(python3 - "$report" "$root" "$database" <<'END'
+import json, os, sys
+report, root, database = sys.argv[1], sys.argv[2], os.path.abspath(sys.argv[3])
+name = os.path.relpath(database, root) if os.path.commonpath([database, root]) == root else database
+print(json.load(open(report)).get("inputs", {}).get(name, ""))
+END
+) || fail "cannot read the inputs of $report"
+[ -n "$recorded" ] || fail "$report lists no input $database, so it judged another top"
+[ "$(sha256sum "$database" | cut -d' ' -f1)" = "$recorded" ] \
+    || fail "$database changed since the sign-off in $top_signoff"
 mkdir -p "$out"
 
 # Time each mode and corner in a session of its own

@@ -3,8 +3,81 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/own_checks
-mkdir -p $out
+usage() {
+    echo "usage: scripts/own_checks.sh [--top rata_wge|eco1] [--out DIR]"
+    echo "  --top  rata_wge checks release 1.0 (default), eco1 checks release 1.1, the top with ECO 1"
+    echo "  --out  folder of the logs and of every check's work files"
+    echo "         (default: build/own_checks, or build/own_checks_eco1 for eco1)"
+}
+
+# Read the arguments
+top=rata_wge
+out=""
+while [ $# -gt 0 ]; do
+    case $1 in
+        --top|--out)
+            if [ $# -lt 2 ] || [ -z "$2" ]; then
+                usage >&2
+                echo "own_checks: $1 needs a value"
+                exit 1
+            fi
+            if [ "$1" = --top ]; then
+                top=$2
+            else
+                out=$2
+            fi
+            shift 2
+            ;;
+        -h|--help)
+            usage
+            exit 0
+            ;;
+        *)
+            usage >&2
+            echo "own_checks: unknown argument $1"
+            exit 1
+            ;;
+    esac
+done
+
+# Pick the top's build and sign-off folders
+case $top in
+    rata_wge)
+        release="release 1.0"
+        top_build=build/rata_wge
+        top_signoff=build/signoff/rata_wge
+        ;;
+    eco1)
+        release="release 1.1 (release 1.0 with ECO 1)"
+        top_build=build/eco1
+        top_signoff=build/signoff/rata_wge_eco1
+        ;;
+    *)
+        usage >&2
+        echo "own_checks: unknown top $top"
+        exit 1
+        ;;
+esac
+
+# Pick the work folders
+# Release 1.0's checks keep their own folders under build/, which the hand-off reads.
+# Any other run keeps everything under its output folder, so that release 1.0's
+# results stay as they are.
+if [ "$top" = rata_wge ] && [ -z "$out" ]; then
+    out=build/own_checks
+    scan_part_out=build/scan/wge_part
+    scan_top_out=build/scan/rata_wge
+    xcheck_out=build/xcheck
+    flat_out=build/flat_timing
+else
+    out=${out:-build/own_checks_$top}
+    scan_part_out=$out/scan_part
+    scan_top_out=$out/scan_top
+    xcheck_out=$out/xcheck
+    flat_out=$out/flat_timing
+fi
+mkdir -p "$out" || exit 1
+echo "own_checks: $release, top $top_build, sign-off $top_signoff, logs in $out"
 passed=0
 failed=0
 failures=()
@@ -12,54 +85,118 @@ failures=()
 # Run one check and count it
 # OWN_CHECKS_ONLY names the checks to run (all when unset), so that the
 # checks that read sign-off's outputs can follow a later sign-off run.
+# The files listed before -- are the check's inputs, and a missing one fails it.
 only=" ${OWN_CHECKS_ONLY:-} "
 step() {
     local name=$1
+    shift
+    local inputs=()
+    while [ "$1" != -- ]; do
+        inputs+=("$1")
+        shift
+    done
     shift
     if [ "$only" != "  " ] && [[ "$only" != *" $name "* ]]; then
         echo "== $name: not run (OWN_CHECKS_ONLY)"
         return
     fi
     echo "== $name: $*"
-    if "$@" > $out/$name.log 2>&1; then
+    local file absent=()
+    for file in "${inputs[@]}"; do
+        [ -e "$file" ] || absent+=("$file")
+    done
+    if [ ${#absent[@]} -gt 0 ]; then
+        printf '%s: FAILED: missing input %s\n' "$name" "${absent[@]}" > "$out/$name.log"
+        echo "== $name: FAIL, missing input: ${absent[*]}"
+        failed=$((failed + 1))
+        failures+=("$name")
+        return
+    fi
+
+    # Record the digest of each input file
+    # A database can be rebuilt while a long check runs, which the files' dates don't show,
+    # so the hand-off compares these digests with the files it collects.
+    : > "$out/$name.log"
+    for file in "${inputs[@]}"; do
+        if [ -f "$file" ]; then
+            echo "own_checks: input $file sha256 $(sha256sum "$file" | cut -d' ' -f1)" >> "$out/$name.log"
+        fi
+    done
+    if "$@" >> "$out/$name.log" 2>&1; then
         echo "== $name: pass"
-        grep -hE "^(flat_timing|scan_shift|xcheck|part_gate_bench|SLVT|  pass  utilization|part|top|engine|  pass  outline|V(DD|SS): pass|combined_ir)" $out/$name.log | tail -6
+        grep -hE "^(flat_timing|scan_shift|xcheck|part_gate_bench|SLVT|  pass  utilization|part|top|engine|  pass  outline|V(DD|SS): pass|combined_ir)" "$out/$name.log" | tail -6
         passed=$((passed + 1))
     else
         echo "== $name: FAIL (log $out/$name.log)"
-        tail -20 $out/$name.log
+        tail -20 "$out/$name.log"
         failed=$((failed + 1))
         failures+=("$name")
     fi
 }
 
-# Check the inputs
-for file in build/wge_part/6_final.odb build/rata_wge/6_final.odb; do
-    if [ ! -f $file ]; then
-        echo "own_checks: missing $file"
-        exit 1
-    fi
-done
+# Skip a partition check that release 1.0 already ran
+# ECO 1 changes the top alone and reads the released partition, so the partition's
+# own checks in build/own_checks stand for it.
+unchanged() {
+    echo "== $1: not repeated for $top, whose partition is release 1.0's build/wge_part (see build/own_checks/$1.log)"
+}
 
-step scan_part scripts/scan_shift.sh wge_part --odb build/wge_part/6_final.odb
-step scan_top scripts/scan_shift.sh rata_wge --odb build/rata_wge/6_final.odb \
-    --part-netlist build/wge_part/6_final.v
-step xcheck scripts/xcheck.sh
-step part_gate_bench scripts/part_gate_bench.sh --netlist build/wge_part/6_final.v --jobs 4
-step part_floorplan env CHECK_ODB=build/wge_part/6_final.odb \
+# Check the inputs
+if [ "$top" = rata_wge ]; then
+    for file in build/wge_part/6_final.odb build/rata_wge/6_final.odb; do
+        if [ ! -f $file ]; then
+            echo "own_checks: missing $file"
+            exit 1
+        fi
+    done
+fi
+
+# Check the partition
+if [ "$top" = rata_wge ]; then
+    step scan_part build/wge_part/6_final.odb -- \
+        scripts/scan_shift.sh wge_part --odb build/wge_part/6_final.odb --out $scan_part_out
+else
+    unchanged scan_part
+fi
+
+# Check the top
+step scan_top $top_build/6_final.odb $top_build/reports/3_1_scan_chain_clk.txt \
+    $top_build/reports/3_1_scan_chain_pclk.txt build/wge_part/6_final.v -- \
+    scripts/scan_shift.sh rata_wge --odb $top_build/6_final.odb --part-netlist build/wge_part/6_final.v \
+    --chain-reports $top_build/reports/3_1_scan_chain --out $scan_top_out
+if [ "$top" = rata_wge ]; then
+    step xcheck rtl tb/xcheck/rata_wge_xcheck_tb.v -- \
+        env XCHECK_OUT=$xcheck_out scripts/xcheck.sh
+else
+    step xcheck $top_build/src/rtl $top_build/src/tb/xcheck/rata_wge_xcheck_tb.v -- \
+        env XCHECK_OUT=$xcheck_out scripts/xcheck.sh --rtl $top_build/src/rtl \
+        --tb $top_build/src/tb/xcheck/rata_wge_xcheck_tb.v
+fi
+if [ "$top" = rata_wge ]; then
+    step part_gate_bench build/wge_part/6_final.v -- \
+        scripts/part_gate_bench.sh --netlist build/wge_part/6_final.v --jobs 4
+    step part_floorplan build/wge_part/6_final.odb -- env CHECK_ODB=build/wge_part/6_final.odb \
+        openroad -exit -no_init -no_splash -threads 4 scripts/check_floorplan.tcl
+else
+    unchanged part_gate_bench
+    unchanged part_floorplan
+fi
+step top_floorplan $top_build/6_final.odb -- env CHECK_ODB=$top_build/6_final.odb \
     openroad -exit -no_init -no_splash -threads 4 scripts/check_floorplan.tcl
-step top_floorplan env CHECK_ODB=build/rata_wge/6_final.odb \
-    openroad -exit -no_init -no_splash -threads 4 scripts/check_floorplan.tcl
-step combined_ir python3 scripts/combined_ir.py
-step vt_share python3 scripts/vt_share.py --part build/wge_part/6_final.odb --top build/rata_wge/6_final.odb
+step combined_ir $top_signoff/report.json $top_build/6_final.def build/signoff/wge_part/report.json -- \
+    python3 scripts/combined_ir.py --top $top_signoff --top-def $top_build/6_final.def --out $out
+step vt_share build/wge_part/6_final.odb $top_build/6_final.odb -- \
+    python3 scripts/vt_share.py --part build/wge_part/6_final.odb --top $top_build/6_final.odb
+
 # Flat timing reads sign-off's exported netlists and parasitics, so it comes last,
 # after the checks that read only the flow's databases.
-step flat_timing scripts/flat_timing.sh
+step flat_timing $top_build/1_synth.platform.tcl $top_signoff/report.json -- \
+    env FLAT_TOP_BUILD=$top_build FLAT_TOP_SIGNOFF=$top_signoff FLAT_OUT=$flat_out scripts/flat_timing.sh
 
 if [ $passed -eq 0 ] && [ $failed -eq 0 ]; then
     echo "own_checks: OWN_CHECKS_ONLY names no check:$only"
     exit 1
 fi
 [ $failed -eq 0 ] || echo "failed: ${failures[*]}"
-echo "own_checks: $passed passed, $failed failed"
+echo "own_checks: $release: $passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -1,5 +1,6 @@
 """Tests of combined_ir.py on small hand-made sign-off folders."""
 
+import hashlib
 import json
 import subprocess
 import sys
@@ -84,7 +85,11 @@ def make_inputs(tmp_path, orientation="FS", pin_mv=(4.0, 10.0), part_mv=2.0, top
     part_folder = tmp_path / "part"
     for folder in (top_folder, part_folder):
         (folder / "ir").mkdir(parents=True)
-    (top_folder / "report.json").write_text(json.dumps(top or report(10.0)))
+    database = tmp_path / "6_final.odb"
+    database.write_bytes(b"top database")
+    top = top or report(10.0)
+    top["inputs"][str(database)] = hashlib.sha256(database.read_bytes()).hexdigest()
+    (top_folder / "report.json").write_text(json.dumps(top))
     (part_folder / "report.json").write_text(json.dumps(part or report(2.0, part_note=None, feed=False)))
     for net in ("VDD", "VSS"):
         supply = 0.7 if net == "VDD" else 0.0
@@ -197,6 +202,29 @@ def test_a_bad_or_missing_input_fails(tmp_path, change, message):
     assert code == 1
     assert message in output
     assert "combined_ir: FAILED" in (tmp_path / "out" / "combined_ir.txt").read_text()
+
+
+def test_database_that_sign_off_did_not_read_fails(tmp_path):
+    make_inputs(tmp_path)
+    (tmp_path / "6_final.odb").write_bytes(b"another top database")
+    code, output = run(tmp_path)
+    assert code == 1
+    assert f"{tmp_path / '6_final.odb'} changed since {tmp_path / 'top'} read it" in output
+
+
+def test_def_of_another_top_fails(tmp_path):
+    make_inputs(tmp_path)
+    other = tmp_path / "eco"
+    other.mkdir()
+    (other / "6_final.odb").write_bytes(b"top database")
+    (other / "6_final.def").write_text(DEF.format(orientation="FS"))
+    result = subprocess.run(
+        [sys.executable, str(SCRIPT), "--top", str(tmp_path / "top"), "--part", str(tmp_path / "part"),
+         "--top-def", str(other / "6_final.def"), "--part-lef", str(tmp_path / "wge_part.lef"),
+         "--bumps", str(tmp_path / "bumps.csv"), "--out", str(tmp_path / "out")],
+        capture_output=True, text=True)
+    assert result.returncode == 1
+    assert f"did not read {other / '6_final.odb'}, the database beside" in result.stdout
 
 
 def test_partition_missing_from_the_tops_map_fails(tmp_path):

@@ -8,8 +8,10 @@ flow_home=${FLOW_HOME:-/opt/orfs/flow}
 kit_models=$flow_home/platforms/asap7/verilog/stdcell
 
 usage() {
-    echo "usage: scripts/xcheck.sh [--swap RTL_FILE=REPLACEMENT]..."
-    echo "  --swap  simulate REPLACEMENT in place of RTL_FILE (a path under rtl/)"
+    echo "usage: scripts/xcheck.sh [--rtl DIR] [--tb FILE] [--swap RTL_FILE=REPLACEMENT]..."
+    echo "  --rtl   simulate the RTL under DIR (default: rtl/)"
+    echo "  --tb    testbench to compile (default: tb/xcheck/rata_wge_xcheck_tb.v)"
+    echo "  --swap  simulate REPLACEMENT in place of RTL_FILE (a path under the RTL folder)"
 }
 
 fail() {
@@ -19,16 +21,24 @@ fail() {
 }
 
 # Read the arguments
-declare -A swaps=()
+rtl=$(realpath -m "$root/rtl")
+testbench=$root/tb/xcheck/rata_wge_xcheck_tb.v
+pairs=()
 while [ $# -gt 0 ]; do
     case $1 in
+        --rtl)
+            [ $# -ge 2 ] || fail "--rtl needs a folder"
+            rtl=$(realpath -m "$2")
+            shift 2
+            ;;
+        --tb)
+            [ $# -ge 2 ] || fail "--tb needs a file"
+            testbench=$(realpath -m "$2")
+            shift 2
+            ;;
         --swap)
             [ $# -ge 2 ] && [[ $2 == *=* ]] || fail "--swap needs RTL_FILE=REPLACEMENT"
-            original=$(realpath -m "${2%%=*}")
-            replacement=$(realpath -m "${2#*=}")
-            [ -f "$original" ] || fail "no RTL file $original"
-            [ -f "$replacement" ] || fail "no replacement $replacement"
-            swaps[$original]=$replacement
+            pairs+=("$2")
             shift 2
             ;;
         -h|--help)
@@ -40,6 +50,20 @@ while [ $# -gt 0 ]; do
             fail "unknown argument $1"
             ;;
     esac
+done
+[ -d "$rtl" ] || fail "no RTL folder $rtl"
+[ -f "$rtl/wge_config.vh" ] || fail "no wge_config.vh in the RTL folder $rtl"
+[ -f "$testbench" ] || fail "no testbench $testbench"
+
+# Check the swaps against the RTL folder
+declare -A swaps=()
+for pair in "${pairs[@]}"; do
+    original=$(realpath -m "${pair%%=*}")
+    replacement=$(realpath -m "${pair#*=}")
+    [ -f "$original" ] || fail "no RTL file $original"
+    [[ $original == "$rtl"/* ]] || fail "$original is not under the RTL folder $rtl"
+    [ -f "$replacement" ] || fail "no replacement $replacement"
+    swaps[$original]=$replacement
 done
 
 # Check the tools and the kit models
@@ -54,15 +78,17 @@ echo "xcheck: $(iverilog -V 2>&1 | head -1)"
 sources=()
 while read -r file; do
     if [ -n "${swaps[$file]:-}" ]; then
-        echo "xcheck: simulating ${swaps[$file]} in place of ${file#$root/}"
+        echo "xcheck: simulating ${swaps[$file]} in place of ${file#"$root"/}"
         sources+=("${swaps[$file]}")
         unset "swaps[$file]"
     else
         sources+=("$file")
     fi
-done < <(find "$root/rtl" -name '*.v' | sort)
+done < <(find "$rtl" -name '*.v' | sort)
 [ ${#swaps[@]} -eq 0 ] || fail "swapped files not in the RTL: ${!swaps[*]}"
-echo "xcheck: ${#sources[@]} RTL files"
+[ ${#sources[@]} -gt 0 ] || fail "no RTL files under $rtl"
+echo "xcheck: ${#sources[@]} RTL files from ${rtl#"$root"/}"
+echo "xcheck: testbench ${testbench#"$root"/}"
 
 # Make models for every threshold flavour that the RTL instantiates
 # The kit's models are written for RVT (_R) only, so a renamed copy serves each other flavour.
@@ -80,8 +106,8 @@ echo "xcheck: kit models for flavours: ${flavours:-none}"
 
 # Compile
 echo "xcheck: compiling with Icarus (-g2012)"
-if ! iverilog -g2012 -I "$root/rtl" -s rata_wge_xcheck_tb -o "$out/xcheck.vvp" \
-        "$root/tb/xcheck/rata_wge_xcheck_tb.v" "${sources[@]}" "${cells[@]}" > "$out/compile.log" 2>&1; then
+if ! iverilog -g2012 -I "$rtl" -s rata_wge_xcheck_tb -o "$out/xcheck.vvp" \
+        "$testbench" "${sources[@]}" "${cells[@]}" > "$out/compile.log" 2>&1; then
     grep -v "sorry: ifnone" "$out/compile.log" | head -30
     fail "compile failed (log $out/compile.log)"
 fi
