@@ -105,6 +105,65 @@ to = ["u_apb.prdata"]
 reason = "held by the core while acknowledge is high; the APB side takes it only on its synchronised acknowledge"
 
 
+# ECO 1 against release 1.0's final database
+# Only the ECO's cells and nets may differ. The gates that the swept cones leave
+# are listed by name (build/eco1/reports/eco1_removed.txt, written by the ECO's
+# netlist stage), and the added registers are the clock tree's new sinks.
+[frozen]
+start = "build/rata_wge/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+    "u_core_regs.pack_counted*", "u_core_regs.padding*",
+    "_25391_", "_25392_", "_25395_", "_25397_", "_25399_", "_25400_", "_25401_", "_25402_",
+    "_25403_", "_25404_", "_25408_", "_25409_", "_25410_", "_25412_", "_25413_", "_25414_",
+    "_25416_", "_25417_", "_25653_", "_25658_", "_25663_", "_25664_", "_25665_", "_25666_",
+    "_25667_", "_25668_", "_25669_", "_25670_", "_25671_", "_25672_", "_25673_", "_25674_",
+    "_25675_", "_25676_", "_25677_", "_25678_", "_25679_", "_25680_", "_25681_", "_25682_",
+    "_25683_", "_25684_", "_25685_", "_25686_", "_25687_", "_25688_", "_25691_", "_25692_",
+    "_25693_", "_25696_", "_25698_", "_25699_", "_25700_", "_25701_", "_25702_", "_25703_",
+    "_25704_", "_25705_", "_25706_", "_25707_", "_25708_", "_25709_", "_25710_", "_25711_",
+    "_25712_", "_25713_", "_25714_", "_25715_", "_25716_", "_25717_", "_25718_", "_25719_",
+    "_25720_", "_25721_", "_25722_", "_25723_", "_25724_", "_25725_", "_25726_", "_25728_",
+    "_25730_", "_25731_", "_25732_", "_25733_", "_25734_", "_25735_", "_25736_", "_25737_",
+    "_25738_", "_25739_", "_25740_", "_25741_", "_25742_", "_25743_", "_25744_", "_25745_",
+    "_25746_", "_25747_", "_25748_", "_25749_", "_25751_", "_25752_", "_25753_", "_25754_",
+    "_25755_", "_25756_", "_25757_", "_25758_", "_25759_", "_25760_", "_25761_", "_25762_",
+    "_25763_", "_25764_", "_25765_", "_25767_", "_25768_", "_25769_", "_25770_", "_25771_",
+    "_25772_", "_25773_", "_25774_", "_37109_", "_37132_", "_37152_", "_37153_", "_37155_",
+    "_37156_", "_37157_", "_37158_", "_37159_", "_37160_", "_37161_", "_37162_", "_37163_",
+    "_37164_", "_37165_", "_37187_", "_37188_", "_37189_", "place5957", "place5964", "place6036",
+    "place6037", "place6038", "place6039", "place7561", "place7562", "wire7722", "wire8216",
+]
+reason = "the 151 gates are the released cones of the 46 registers whose next state ECO 1 changes, swept once nothing read them; the 46 added registers (PADDING, its step and the take flag) join the clock tree on the leaves of the counter beside them"
+
+# The ECO's size, derived in runs/rata_wge_eco1_1.rst
+# Added: the resynthesised cones (435 cells) and registers (46), one buffered scan link
+# for each register and one out (47), and a fifth more for repair.
+[[goal]]
+figure = "cells_added"
+max = 625
+
+# Removed: at most the 193 cells of the changed registers' cones in release 1.0's netlist
+[[goal]]
+figure = "cells_removed"
+max = 193
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# Resized: only flavour swaps of the 46 changed registers' cells in the timing repair
+[[goal]]
+figure = "cells_resized"
+max = 46
+
+# Rerouted: the new cells' nets (625), the nets the cones read (218), the released nets
+# at the swept gates and the changed pins (200), and the released nets whose M1 and M2
+# wires cross the new cells (984 in the first layout, 1,150 allowed)
+[[goal]]
+figure = "nets_rerouted"
+max = 2200
+
 # A fault planted in the ECO's patched copy, which the top's bench must catch
 [[fault]]
 patch = "tests/cases/faults/eco1_padding_counts_tokens.patch"

@@ -14,7 +14,6 @@ set dbu [$block getDbUnitsPerMicron]
 set handle [open $build/cones.json]
 set cones [json::json2dict [read $handle]]
 close $handle
-file mkdir $build/reports
 
 # Record the released cells
 file mkdir $build/reports
@@ -83,11 +82,23 @@ proc eco_net {name} {
                 error "eco1: the released [dict get $leaf cell] leaves [dict get $leaf pin] open"
             }
         } elseif {[dict exists $leaf port]} {
+            # Read an input port behind its input buffer, as every released load does
             set bterm [$::block findBTerm [dict get $leaf port]]
             if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
                 error "eco1: no net on port [dict get $leaf port]"
             }
             set net [$bterm getNet]
+            set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+            if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+                set buffer [[lindex $loads 0] getInst]
+                foreach iterm [$buffer getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        set net [$iterm getNet]
+                    }
+                }
+            } elseif {[dict get $leaf port] ni {clk pclk}} {
+                error "eco1: port [dict get $leaf port] has no single input buffer to read behind"
+            }
         } elseif {[dict exists $leaf added]} {
             set net [odb::dbNet_create $::block "eco1_n[incr ::made]"]
         } else {
@@ -163,6 +174,7 @@ puts "ECO cells: [llength $new_cells] combinational, [llength $added_registers] 
 # and the added registers go into the scan chain ahead of ECO_SCAN_BEFORE.
 set neighbours $::env(ECO_NEIGHBOURS)
 set chain {}
+set neighbour_lines {}
 foreach inst $added_registers {
     set name [$inst getName]
     set neighbour ""
@@ -184,6 +196,7 @@ foreach inst $added_registers {
         touch $net
     }
     lappend chain $inst
+    lappend neighbour_lines "[$inst getName] [$neighbour getName]"
 }
 # Each scan link into or out of an added register gets a buffer. The added registers
 # sit on other clock leaves than their chain neighbours, and a bare QN-to-SI link
@@ -289,6 +302,9 @@ set report [open $build/reports/eco1_removed.txt w]
 foreach entry [lsort -index 0 $removed] {
     puts $report [join $entry " "]
 }
+close $report
+set report [open $build/reports/eco1_neighbours.txt w]
+puts $report [join $neighbour_lines "\n"]
 close $report
 set report [open $build/reports/eco1_scan_order.txt w]
 puts $report "$scan_in_name [join $order " "] [$successor getName]"

@@ -46,6 +46,23 @@ foreach inst [$block getInsts] {
         dict set seeded [$inst getName] 1
     }
 }
+# Each added register starts on the released register whose clock leaf and scan enable
+# it shares, so that neither net is stretched. Seeded at the centre of its logic, the
+# first layout put pack_counted 83 ps of clock wire away from its leaf buffer, and hold
+# missed by 36 ps at the fast corner.
+set handle [open $build/reports/eco1_neighbours.txt]
+foreach line [split [read $handle] "\n"] {
+    if {$line eq ""} {
+        continue
+    }
+    lassign [split $line " "] added neighbour
+    set inst [$block findInst $added]
+    set box [[$block findInst $neighbour] getBBox]
+    $inst setLocation [$box xMin] [$box yMin]
+    $inst setPlacementStatus PLACED
+    dict set seeded [$inst getName] 1
+}
+close $handle
 for {set round 0} {$round < 20} {incr round} {
     set progress 0
     foreach inst $new_cells {

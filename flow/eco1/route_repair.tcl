@@ -37,4 +37,4 @@ puts "Routing violations after repair: $violations"
 if {$violations} {
     error "eco1: routing repair left $violations violations on [join $names { }]"
 }
-save_stage 5_3_eco.odb
+save_stage 5_2_route_repair.odb

@@ -31,7 +31,7 @@ eco1-%: export FLOW_THREADS := $(THREADS)
 eco1-%: export FLOW_DONT_USE := $(DONT_USE)
 eco1-%: export FLOW_HOME := $(FLOW_HOME)
 
-.PHONY: eco1-src eco1-synth eco1-diff eco1-netlist eco1-place eco1-route eco1-final eco1-views
+.PHONY: eco1-src eco1-synth eco1-diff eco1-netlist eco1-place eco1-route eco1-eco eco1-final eco1-views
 
 # Patched sources
 # Rewritten on every run, but only files whose content changed get a new date or hash.
@@ -74,17 +74,37 @@ eco1-route: eco1-place
 	        $(CURDIR)/flow/scripts/held_reroute.tcl $(ECO_BUILD)/5_2_eco1_place.odb,-i $(f)) \
 	    -o $(ECO_BUILD)/5_3_eco1_route.odb -- $(OPENROAD) $(ECO_FLOW)/route.tcl
 	@grep -E "^(Released nets|Routing)" $(ECO_BUILD)/logs/eco1_route.log
-	@$(STAGE) eco1_route_repair $(ECO_BUILD)/5_3_eco.stamp \
+	@$(STAGE) eco1_route_repair $(ECO_BUILD)/5_2_route_repair.stamp \
 	    $(foreach f,$(ECO_CORNERS) $(ECO_FLOW)/route_repair.tcl $(CURDIR)/flow/scripts/drc_report.tcl \
 	        $(CURDIR)/flow/scripts/held_reroute.tcl $(ECO_BUILD)/5_3_eco1_route.odb \
 	        $(ECO_BUILD)/reports/5_3_eco1_route_drc.rpt,-i $(f)) \
-	    -o $(ECO_BUILD)/5_3_eco.odb -- $(OPENROAD) $(ECO_FLOW)/route_repair.tcl
+	    -o $(ECO_BUILD)/5_2_route_repair.odb -- $(OPENROAD) $(ECO_FLOW)/route_repair.tcl
 	@grep -E "^(Pass|Routing violations)" $(ECO_BUILD)/logs/eco1_route_repair.log
+
+# Timing repair on the extracted routes (threshold-voltage swaps only), as the top's own
+# timing ECO; the wires are extracted by the top's script in a session of its own.
+eco1-eco: eco1-route
+	@$(STAGE) eco_extract $(ECO_BUILD)/5_3_eco_extract.stamp \
+	    $(foreach f,$(ECO_CORNERS) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/vt_swap.tcl $(ECO_BUILD)/5_2_route_repair.odb,-i $(f)) \
+	    -o $(ECO_BUILD)/5_3_eco.spef -- env ECO_EXTRACT=1 $(OPENROAD) $(TOP_FLOW)/eco.tcl
+	@$(STAGE) eco1_timing $(ECO_BUILD)/5_3_eco1_timing.stamp \
+	    $(foreach f,$(ECO_CORNERS) $(ECO_FLOW)/timing.tcl $(TOP_FLOW)/vt_swap.tcl $(ECO_BUILD)/5_2_route_repair.odb \
+	        $(ECO_BUILD)/5_3_eco.spef $(ECO_BUILD)/cones.json,-i $(f)) \
+	    -o $(ECO_BUILD)/5_3_eco1_timing.odb -o $(ECO_BUILD)/reports/5_3_eco1_setup_through.txt -- \
+	    $(OPENROAD) $(ECO_FLOW)/timing.tcl
+	@grep -E "^(ECO1|worst slack|Before|After)" $(ECO_BUILD)/logs/eco1_timing.log
+	@$(STAGE) eco1_timing_shift $(ECO_BUILD)/5_3_eco.stamp \
+	    $(foreach f,$(ECO_CORNERS) $(CURDIR)/constraints/rata_wge_shift.sdc $(ECO_FLOW)/timing_shift.tcl \
+	        $(TOP_FLOW)/vt_swap.tcl $(ECO_BUILD)/5_3_eco1_timing.odb $(ECO_BUILD)/5_3_eco.spef \
+	        $(ECO_BUILD)/reports/5_3_eco1_setup_through.txt,-i $(f)) \
+	    -o $(ECO_BUILD)/5_3_eco.odb -- env FLOW_SDC=$(CURDIR)/constraints/rata_wge_shift.sdc \
+	    $(OPENROAD) $(ECO_FLOW)/timing_shift.tcl
+	@grep -E "^(ECO1|Before)" $(ECO_BUILD)/logs/eco1_timing_shift.log
 
 # From the routed database on, the top's own stage scripts run in the ECO's folder.
 ECO_LYT := $(ECO_BUILD)/objects/klayout.lyt
 
-eco1-final: eco1-route
+eco1-final: eco1-eco
 	@$(STAGE) fill $(ECO_BUILD)/6_1_fill.stamp \
 	    $(foreach f,$(ECO_CORNERS) $(TOP_FLOW)/fill.tcl $(ECO_BUILD)/5_3_eco.odb,-i $(f)) \
 	    -o $(ECO_BUILD)/6_final.odb -o $(ECO_BUILD)/6_final.def -o $(ECO_BUILD)/6_final.v -- \
