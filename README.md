@@ -47,15 +47,18 @@ Figures that rest on the memories' typical-only views are estimates.
 | static IR drop at 1.25 times peak power, each rail | 3%, fed from bumps on a 50 um pitch | 2.664% VDD, 2.639% VSS, worst in the bump region at (329.8, 89.7) um and (179.8, 89.7) um (estimate: memory power from typical-only figures); per level 1.872% top, 0.259% partition at peak | `own_checks_2` `cd8236b` |
 | cells | about 215,000 placed | 268,178 (8 x 29,480 in the partitions, 32,338 at the top) | `own_checks_2` `cd8236b` |
 | scan | full scan, 18 chains at the top | all 18 chains shift on the final netlists (2,129 and 2,130 flops in each partition's pair, 4,907 and 44 at the top) | `own_checks_2` `cd8236b` |
-| testbench, coverage, mutants | all pass | top 12 of 12 runs, partition 5 of 5; lines 99.8%, branches 99.5%; mutants 29 of 30 and 19 of 20 at the top, 30 of 30 and 20 of 20 in the partition | `rata_wge_signoff_4`, `wge_part_signoff_7` |
+| testbench, coverage, mutants | all pass | top 12 of 12 runs, partition 6 of 6; lines 99.8%, branches 99.5%; mutants 29 of 30 and 19 of 20 at the top, 29 of 30 and 19 of 20 in the partition, whose bank-traffic monitor is now a white-box test outside sign-off; draws with `--seed 2` and `3` pass at both levels | sign-off at `5f85b42`, `mutants_review_2` |
 | sign-off | SIGNOFF PASS at both levels | partition PASS (29 passed), top PASS (30 passed); release 1.0 from a fresh clone, under the release bars: partition PASS (30 passed), top PASS (31 passed); again after a new descriptor case: PASS, same figures | `wge_part_signoff_7` `0161926`, `rata_wge_signoff_4` `3a87265`, `release_1_0` `bde0a7c`, `mutants_review_1` `db9cd25` |
 
 `signoff/pending` is empty. Known weaknesses, among them the two surviving
-mutants of the top's draw and a second draw of mutants in which the top's
-testbench catches 25 of 30, under the 85% bar (`mutants_review_1`), are
-listed in the verification document under
-"Known weaknesses". The RTL is frozen at commit `750ca2f`; its one later change is an assertion, which synthesis
-drops. The outlines are fixed:
+mutants of the top's draw, are listed in the verification document under
+"Known weaknesses". Sign-off's mutant check also passes both bars with
+`--seed 2` and `--seed 3` at both levels since the top's testbench gained
+`stall_sweep` (`mutants_review_2`): the top's second draw reads 26 of 30
+(25 before). With that testbench (commit `5f85b42`) both levels were signed
+off again with the same figures: the partition 30 passed and the
+top 31 passed, SIGNOFF PASS. The RTL is frozen at commit `750ca2f`; its one
+later change is an assertion, which synthesis drops. The outlines are fixed:
 
 | level | die | core |
 |---|---|---|
@@ -69,6 +72,24 @@ both, passed every own check and collected the hand-off set, and then
 Its results are the same as the working build's above, byte for byte in the
 DEF, netlists and views (`runs/release_1_0.rst`). The release notes are in
 `doc/release_notes.rst`.
+
+Release 1.1 is release 1.0 plus ECO 1, which adds the read-only register
+`PADDING` (0x24) to the top and sets the version field of `ID` to 0x02. It
+is not made yet. The change lives as patches in `eco/` that apply to a copy
+of the frozen sources, and `make eco1-views` builds it into release 1.0's
+final top database with scripted stages (`eco/README.rst`). The partition
+and its views are release 1.0's. The ECO's record is `runs/rata_wge_eco1_1.rst`:
+
+| item | result | run, commit |
+|---|---|---|
+| changed registers | 46 changed (32 `read_value` bits, 14 APB bridge registers), 46 added; 435 new cone cells, 151 released gates swept | `rata_wge_eco1_1` `a9b2734` |
+| frozen against release 1.0 | ports, pins, pin order, outline unchanged; no released cell moved; 151 removals and 46 new clock sinks listed | `rata_wge_eco1_1` `a9b2734` |
+| timing after the ECO | setup +6.9 ps (release 1.0: +7.7 ps); hold +9.8 ps SS and +9.1 ps FF (release 1.0: +8.4 and +10.0 ps) | `rata_wge_eco1_1` `a9b2734` |
+| sign-off of `rata_wge_eco1` | every check passes but `routing`: about 240 corner-spacing and end-of-line faults on M2 to M5 around the ECO's cells, open in `signoff/pending` | `rata_wge_eco1_1` `a9b2734` |
+
+Release 1.1 is therefore not signed off. The routing faults, the ECO's own
+checks that were not finished and the release build from a fresh clone are
+open.
 
 Building and signing off
 ------------------------
@@ -84,13 +105,17 @@ KLayout, and Python 3.11 with pytest and NumPy. The ASAP7 kit must be in
 |---|---|
 | `make ci` | the test command (about 16 minutes on 7 threads): model and script tests, the case check, both formal proofs' quick tasks, the partition testbench, `signoff run --only lock,design,bench,coverage,mutants,faults` on the top, the partition flow through placement with its floorplan check, top synthesis, and `signoff run --early` on both levels |
 | `make views` | both levels from the RTL to GDS and their timing views (about three hours on 8 threads) |
-| `make signoff` | `make views`, then `signoff run` on the partition and then on the top, then the own checks (`scripts/own_checks.sh`), then `make handoff` |
-| `make handoff` | collects the hand-off set into `build/handoff/` with its manifest; fails when a sign-off or own-check result is missing or was made from another database |
+| `make eco1-views` | ECO 1 on release 1.0's top, from the patches to its GDS and timing views in `build/eco1/` (about 20 minutes on 8 threads once release 1.0 is built) |
+| `make signoff` | `make views` and `make eco1-views`, then `signoff run` on the partition, the top and `signoff/rata_wge_eco1.toml`, then the own checks on release 1.0 and on the ECO (`scripts/own_checks.sh`, `--top eco1`), then both hand-off sets |
+| `make handoff` | collects release 1.0's hand-off set into `build/handoff/` with its manifest; fails when a sign-off or own-check result is missing or was made from another database |
+| `make handoff-eco1` | collects release 1.1's set (the ECO's top with release 1.0's partition) into `build/handoff_eco1/` |
 | `make formal` | all tasks of both formal proofs |
 
-Every stage records a hash of its inputs, so a stage is redone when the
-content of a file it reads changes, not its date. `THREADS` (default 8) pins
-the thread count, and runs repeat exactly only at one count. Run the top's
+Every stage records a hash of its inputs and its command, so a stage is
+redone when the content of a file it reads changes, not its date. `THREADS`
+(default 8) pins the thread count, and runs repeat exactly only at one
+count. Because the count is part of each stage's command, a make run with
+another `THREADS` rebuilds every stage it reaches. Run the top's
 sign-off only after the partition's has finished, because it reads the
 partition's report.
 
@@ -104,5 +129,6 @@ Documents
 | `doc/integration.rst` | for chip integration: the hand-off set, pins, bumps and grid, clocks, resets, scan, estimates |
 | `doc/verification.rst` | reference model, testbenches, proofs, own checks, planted faults, known weaknesses |
 | `doc/release_notes.rst` | release 1.0: contents, figures, known limitations, estimates |
+| `eco/README.rst` | ECO 1: the patches and the stages that build them into the top |
 | `doc/design_review.rst` | review findings and the test or run that covers each |
 | `runs/` | the run table (`runs.csv`), sign-off figures (`signoff.csv`) and a record of each run that decided something |
