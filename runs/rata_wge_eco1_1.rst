@@ -115,11 +115,13 @@ Sign-off
 --------
 
 ``signoff run signoff/rata_wge_eco1.toml -j 7 --record`` on the fourth
-layout: every check passes but ``routing``, which fails on the faults above
-(62 corner-spacing faults on M2, 153 on M3, 10 on M4 and more on M5, with
-end-of-line faults on M2 and M3, all between rerouted nets and held released
-wires round the ECO's cells). The item stands in ``signoff/pending`` and is
-not signed off. ``frozen`` passes: ports, pins, pin order and outline are
+layout ends ``SIGNOFF FAIL rata_wge_eco1 (not signed off): 29 passed; failed:
+routing, drc``. ``routing`` fails on the faults above (62 corner-spacing
+faults on M2, 153 on M3, 10 on M4 and more on M5, with end-of-line faults on
+M2 and M3, all between rerouted nets and held released wires round the ECO's
+cells), and ``drc`` finds the same faults in the GDS (corner-to-corner
+spacing on M2 and M3, 42 and 149, and spacing on M4, 16). Both items stand in
+``signoff/pending`` and are not signed off. ``frozen`` passes: ports, pins, pin order and outline are
 unchanged, the placement keeps every released cell in place but the 151
 swept gates, and the clock tree gains the 46 added registers as sinks, both
 listed under ``except``. ``slack`` passes in both modes at every corner, and
@@ -127,7 +129,21 @@ listed under ``except``. ``slack`` passes in both modes at every corner, and
 (29 of 30 and 19 of 20, the release's two survivors) pass on the patched
 sources.
 
-SIGNOFF_TAIL
+The ECO's goals, derived in the sign-off configuration from the patch's
+synthesised size, all pass:
+
+==================  ========  =====
+figure              measured  bound
+==================  ========  =====
+``cells_added``     576       625
+``cells_removed``   151       193
+``cells_moved``     0         0
+``cells_resized``   0         46
+``nets_rerouted``   1,824     2,200
+==================  ========  =====
+
+The run recorded its figures in ``runs/signoff.csv`` (setup +6.9 ps, hold
++9.1 ps, 427.7 mW, against 427.6 mW in release 1.0).
 
 What was not done: the routing faults are not cleared. Neither routing
 approach that was tried both keeps the released wires and judges the new

@@ -15,6 +15,22 @@ rata_wge,setup_slack_ns,0.007659
 rata_wge,synth_cells,21854
 rata_wge,timed_endpoints,23104
 rata_wge,wire_length_um,519706
+rata_wge_eco1,bench_cycles_per_block,2054
+rata_wge_eco1,bench_cycles_per_block_padded,2056
+rata_wge_eco1,bench_cycles_per_block_short,2068
+rata_wge_eco1,cell_area_um2,4920.5
+rata_wge_eco1,core_area_um2,154588
+rata_wge_eco1,die_area_um2,156396
+rata_wge_eco1,excepted_endpoints,318
+rata_wge_eco1,exceptions,16
+rata_wge_eco1,hold_slack_ns,0.009051
+rata_wge_eco1,max_delays_ns,11.111
+rata_wge_eco1,period_ns,1.111
+rata_wge_eco1,power_mw,427.688
+rata_wge_eco1,setup_slack_ns,0.006909
+rata_wge_eco1,synth_cells,22430
+rata_wge_eco1,timed_endpoints,23290
+rata_wge_eco1,wire_length_um,531984
 wge_part,bench_cycles_per_block,2054
 wge_part,bench_cycles_per_block_padded,2056
 wge_part,bench_cycles_per_block_short,2068
