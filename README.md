@@ -50,7 +50,8 @@ Figures that rest on the memories' typical-only views are estimates.
 | testbench, coverage, mutants | all pass | top 12 of 12 runs, partition 6 of 6; lines 99.8%, branches 99.5%; mutants 29 of 30 and 19 of 20 at the top, 29 of 30 and 19 of 20 in the partition, whose bank-traffic monitor is now a white-box test outside sign-off; draws with `--seed 2` and `3` pass at both levels | sign-off at `5f85b42`, `mutants_review_2` |
 | sign-off | SIGNOFF PASS at both levels | partition PASS (29 passed), top PASS (30 passed); release 1.0 from a fresh clone, under the release bars: partition PASS (30 passed), top PASS (31 passed); again after a new descriptor case: PASS, same figures | `wge_part_signoff_7` `0161926`, `rata_wge_signoff_4` `3a87265`, `release_1_0` `bde0a7c`, `mutants_review_1` `db9cd25` |
 
-`signoff/pending` is empty. Known weaknesses, among them the two surviving
+`signoff/pending` has no row for release 1.0's two levels (its two rows
+are ECO 1's, below). Known weaknesses, among them the two surviving
 mutants of the top's draw, are listed in the verification document under
 "Known weaknesses". Sign-off's mutant check also passes both bars with
 `--seed 2` and `--seed 3` at both levels since the top's testbench gained
