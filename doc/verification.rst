@@ -550,3 +550,22 @@ over the slew limit: 332.1 ps at the partition's hold buffer behind
 through the partition's timing view; the top's ECO now holds the
 partitions' inputs to 250 ps. Every stage's
 stamp in the build folder matches the committed files.
+
+ECO 1
+-----
+
+ECO 1's checks of ``PADDING`` live in the testbench patch
+(``eco/03-testbench.patch``) and run in every plusarg run of the patched
+copy: after the drained packs, between reads during traffic, after core
+resets and in the register-crossing runs. Sign-off's fault entry
+``eco1_padding_counts_tokens`` (the count taking N instead of N - T) is
+caught by the bench. These points are open:
+
+* The ECO's layout fails sign-off's ``routing`` and ``drc`` checks on about
+  240 corner-spacing and spacing faults round its cells (run
+  ``rata_wge_eco1_1``), which stand in ``signoff/pending``.
+* The upper bound of the mid-traffic window check (packs whose last
+  descriptor was accepted) has not been seen failing on its own.
+* The wrap of ``PADDING`` at 2\ :sup:`32` is tested in the model only.
+* The four-state testbench checks the new ``ID`` value but does not read
+  ``PADDING``.
