@@ -145,6 +145,30 @@ figure              measured  bound
 The run recorded its figures in ``runs/signoff.csv`` (setup +6.9 ps, hold
 +9.1 ps, 427.7 mW, against 427.6 mW in release 1.0).
 
+Own checks
+----------
+
+``scripts/own_checks.sh --top eco1`` on the same database, in two runs (the
+layout checks, then combined IR and flat timing once sign-off had written its
+reports):
+
+=====================  ==========================================================
+check                  result
+=====================  ==========================================================
+``scan_top``           pass: all 18 chains shift, chain 16 with 4,953 flip-flops
+``xcheck``             pass on the patched copy, with ``ID`` 0x57470202
+``combined_ir``        pass: 2.664% VDD, 2.639% VSS at 1.25 times peak (estimate)
+``flat_timing``        pass: setup +6.9 ps; hold +7.7 ps (SS) and +3.6 ps (FF,
+                       inside a partition, as in release 1.0)
+=====================  ==========================================================
+
+The layout target check (outline, channels, pin sides) and the SLVT share
+(0.36% at the top, 0.19% over the engine) pass too. ``make handoff-eco1``
+refuses release 1.1's set, as it must while the ECO's sign-off reads FAIL:
+33 rows are stale or missing, every one for that reason. CI passed 16 of 16
+in a fresh clone of ``511f827`` with an empty HOME, including the patched
+copy's lock, design and bench checks and the partition's white-box test.
+
 What was not done: the routing faults are not cleared. Neither routing
 approach that was tried both keeps the released wires and judges the new
 wires against them with every rule; a way forward is to hold only the

@@ -51,3 +51,4 @@ release_1_0_wge_part,sign-off release (extracted),23.2,0,5.6,,0,4090.3
 release_1_0,sign-off release (extracted),7.7,0,10.0,,0,4860.0
 wge_part_signoff_8,sign-off (extracted),23.2,0,5.6,,0,4090.3
 rata_wge_signoff_5,sign-off (extracted),7.7,0,10.0,,0,4860.0
+rata_wge_eco1_1,sign-off (extracted),6.9,0,9.1,,about 240,4920.5

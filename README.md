@@ -86,11 +86,11 @@ and its views are release 1.0's. The ECO's record is `runs/rata_wge_eco1_1.rst`:
 | changed registers | 46 changed (32 `read_value` bits, 14 APB bridge registers), 46 added; 435 new cone cells, 151 released gates swept | `rata_wge_eco1_1` `a9b2734` |
 | frozen against release 1.0 | ports, pins, pin order, outline unchanged; no released cell moved; 151 removals and 46 new clock sinks listed | `rata_wge_eco1_1` `a9b2734` |
 | timing after the ECO | setup +6.9 ps (release 1.0: +7.7 ps); hold +9.8 ps SS and +9.1 ps FF (release 1.0: +8.4 and +10.0 ps) | `rata_wge_eco1_1` `a9b2734` |
+| own checks on the ECO | scan shift through all 18 chains (chain 16 now 4,953 flip-flops), four-state run on the patched copy, combined IR 2.664% VDD and 2.639% VSS at 1.25 times peak (estimate), flat timing setup +6.9 ps and hold +7.7 ps (SS) and +3.6 ps (FF, inside a partition as in release 1.0), layout targets, SLVT 0.36% at the top: pass; `make handoff-eco1` refuses the set while sign-off reads FAIL | `rata_wge_eco1_1` `4068475` |
 | sign-off of `rata_wge_eco1` | SIGNOFF FAIL: 29 passed, `routing` and `drc` failed on about 240 corner-spacing and spacing faults on M2 to M5 around the ECO's cells, both open in `signoff/pending`; goals met (576 cells added, 151 removed, none moved, 1,824 nets rerouted) | `rata_wge_eco1_1` `a9b2734` |
 
-Release 1.1 is therefore not signed off. The routing faults, the ECO's own
-checks that were not finished and the release build from a fresh clone are
-open. Release 1.0 is unchanged by all of this: its build stages and their
+Release 1.1 is therefore not signed off. The routing faults and the release
+build from a fresh clone are open. Release 1.0 is unchanged by all of this: its build stages and their
 inputs are as released, and its sign-off passes as above.
 
 Building and signing off
