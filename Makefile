@@ -33,19 +33,15 @@ formal:
 .PHONY: views
 views: top-views
 
-# Sign-off of both levels and of ECO 1
+# Sign-off of both levels
 # Builds each level to GDS and its views, runs signoff on the partition and then the
-# top, then builds ECO 1 on the top's final database and signs it off, runs the own
-# checks on release 1.0's layouts and on the ECO's, and collects both hand-off sets last.
+# top, runs the own checks and collects the hand-off set last.
 .PHONY: signoff
-signoff: views eco1-views
+signoff: views
 	signoff run signoff/wge_part.toml
 	signoff run signoff/rata_wge.toml
-	signoff run signoff/rata_wge_eco1.toml
 	scripts/own_checks.sh
-	scripts/own_checks.sh --top eco1
 	$(MAKE) --no-print-directory handoff
-	$(MAKE) --no-print-directory handoff-eco1
 
 # Partition wge_part
 
@@ -174,5 +170,4 @@ part-final: part-route
 	    env VIEW_CORNER=typical $(OPENROAD) $(PART_FLOW)/views.tcl
 
 -include flow/rata_wge/rules.mk
--include flow/eco1/rules.mk
 include flow/handoff.mk

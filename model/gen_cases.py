@@ -541,6 +541,7 @@ def build(case, folder):
     assert len(results) == len(case.packs), f"{case.name}: descriptors cut {len(results)} packs"
     for pack, result in zip(case.packs, results):
         assert result.table.descriptors == len(pack.words)
+        assert result.padding == model.padding_tokens(result.table)
 
     for index, check in case.checks.items():
         check(results[index].tile)
@@ -563,10 +564,12 @@ def build(case, folder):
     write_lines(folder / "ing.hex", 32, beats)
     write_lines(folder / "drn.hex", 64, [beat for result in results for beat in result.drain])
     write_lines(folder / "info.hex", 8, info)
+    write_lines(folder / "padding.hex", 8, [result.padding for result in results])
     return {
         "packs": len(results), "descriptors": len(words), "beats": len(beats), "blocks": blocks,
         "drain": model.TILE_BEATS * len(results), "errors": errors, "finite": all_finite,
         "pack_blocks": [result.blocks for result in results],
+        "padding": model.padding_count(result.table for result in results),
     }
 
 
@@ -647,13 +650,14 @@ def readme(rows, part_rows):
         "---------",
         "",
         "Each folder holds the descriptors (``desc.hex``), the raw ingress beats (``ing.hex``), the",
-        "expected drain beats (``drn.hex``) and the counts and flags that the testbench checks",
-        "(``info.hex``).",
+        "expected drain beats (``drn.hex``), the counts and flags that the testbench checks",
+        "(``info.hex``) and the padding tokens N - T of each pack, which ``PADDING`` adds up",
+        "(``padding.hex``).",
         "",
     ]
-    header = ("case", "packs", "ingress beats", "blocks", "drain beats", "ERROR")
+    header = ("case", "packs", "ingress beats", "blocks", "drain beats", "ERROR", "padding")
     lines += rst_table(header, [(name, str(row["packs"]), str(row["beats"]), str(row["blocks"]), str(row["drain"]),
-                                 f"0x{row['errors']:X}") for name, row, _ in rows])
+                                 f"0x{row['errors']:X}", str(row["padding"])) for name, row, _ in rows])
     lines.append("")
     lines.append("The cases carry the following traffic.")
     lines.append("")
@@ -688,7 +692,7 @@ def generate(target):
         row = build(case, target / case.name)
         print(f"{case.name}: {row['descriptors']} descriptors, {row['beats']} ingress beats, "
               f"{row['blocks']} blocks {row['pack_blocks']}, {row['drain']} drain beats, "
-              f"ERROR 0x{row['errors']:X}, finite {int(row['finite'])}", flush=True)
+              f"ERROR 0x{row['errors']:X}, padding {row['padding']}, finite {int(row['finite'])}", flush=True)
         rows.append((case.name, row, case.summary))
 
     part_rows = []

@@ -695,6 +695,73 @@ def test_case_stream_alignment():
         raise AssertionError("misaligned ingress stream accepted")
 
 
+# Padding count
+
+def test_padding_count():
+    d = model.descriptor
+
+    # No padding, padding with a short last block, all padding and N = 0
+    packs = model.split_packs([
+        d(0, 40, last=True),
+        d(0, 15), d(15, 1, pad=True), d(16, 25), d(41, 7, pad=True, last=True),
+        d(0, 32, pad=True, last=True),
+        d(0, 0, last=True),
+    ])
+    assert [model.padding_tokens(pack) for pack in packs] == [0, 8, 32, 0]
+    assert model.padding_count(packs) == 40
+
+    # Tokens at N and above in the last chunk are not padding
+    assert model.padding_tokens(model.split_packs([d(0, 20, last=True)])[0]) == 0
+
+    # Lengths as the error rules take them
+    packs = model.split_packs([d(0, 20), d(7, 4100, pad=True), d(0, 3, pad=True, last=True),
+                               d(0, 5, pad=True), d(5, 0, pad=True), d(5, 3, last=True)])
+    assert [model.padding_tokens(pack) for pack in packs] == [4076, 5]
+
+    # A pack ended by the segment count keeps only its own segments
+    words = [d(n, 1, pad=bool(n % 2)) for n in range(64)] + [d(0, 9, pad=True, last=True)]
+    packs = model.split_packs(words)
+    assert [model.padding_tokens(pack) for pack in packs] == [32, 9]
+
+    # Count on from an earlier value, modulo 2**32
+    assert model.padding_count(packs, start=0xFFFFFFF0) == 0x19
+    assert model.padding_count([], start=7) == 7
+
+
+def test_padding_against_keep_mask():
+    rng = random.Random(37)
+    for _ in range(200):
+        words = []
+        for _ in range(rng.randint(1, 90)):
+            start = rng.choice((0, rng.randrange(4096)))
+            length = rng.choice((0, rng.randint(1, 100), rng.randint(1, 5000)))
+            words.append(model.descriptor(start, length, rng.random() < 0.4, rng.random() < 0.1))
+        words.append(model.descriptor(0, 0, last=True))
+        packs = model.split_packs(words)
+        expected = 0
+        for pack in packs:
+            padding = pack.tokens - sum(model.keep_mask(pack))
+            assert model.padding_tokens(pack) == padding
+            expected += padding
+        assert model.padding_count(packs) == expected
+
+
+def test_padding_of_pack_results():
+    d = model.descriptor
+    x_raw = [[0x38] * 48 for _ in range(model.ROWS)]
+    dy_raw = [[0x3C] * 48 for _ in range(model.COLUMNS)]
+    words = [d(0, 15), d(15, 1, pad=True), d(16, 25), d(41, 7, pad=True, last=True)]
+    result = run_single(words, x_raw, dy_raw)
+    assert result.padding == 8 and result.kept == 40
+
+    # All padding, and N = 0
+    x_short = [row[:32] for row in x_raw]
+    dy_short = [column[:32] for column in dy_raw]
+    result = run_single([d(0, 32, pad=True, last=True)], x_short, dy_short)
+    assert result.padding == 32 and result.kept == 0
+    assert run_single([d(0, 0, last=True)], None, None).padding == 0
+
+
 # Drain
 
 def test_drain_order():

@@ -20,6 +20,9 @@ ERROR_START = 0x2
 ERROR_OVERFLOW = 0x4
 ERROR_COUNT = 0x8
 
+# PADDING wraps at 32 bits
+PADDING_MODULUS = 1 << 32
+
 FP32_NAN = 0x7FC00000
 FP32_POS_INF = 0x7F800000
 FP32_NEG_INF = 0xFF800000
@@ -356,6 +359,16 @@ def keep_mask(table):
     return mask
 
 
+def padding_tokens(table):
+    """Padding tokens N - T of a pack, each token position counted once."""
+    return sum(segment.length for segment in table.segments if segment.pad)
+
+
+def padding_count(tables, start=0):
+    """PADDING after a run of packs, counted on from start."""
+    return (start + sum(padding_tokens(table) for table in tables)) % PADDING_MODULUS
+
+
 def chunk_count(tokens):
     return -(-tokens // CHUNK_TOKENS)
 
@@ -448,6 +461,10 @@ class PackResult:
     blocks: int
     tile: list
     drain: list
+
+    @property
+    def padding(self):
+        return self.table.tokens - self.kept
 
 
 def run_pack(table, beats, depth):

@@ -42,10 +42,6 @@ step part_bench signoff run signoff/wge_part.toml --only design,bench,coverage -
 # Run the partition's white-box bank-traffic test, which sign-off's bench rule keeps out of its benches
 step part_whitebox scripts/part_whitebox.sh --jobs 4 --out $out/part_whitebox
 
-# Judge the ECO's sources: the patched copy's design, bench and lock
-step eco1_src make eco1-src THREADS=$threads
-step eco1_function signoff run signoff/rata_wge_eco1.toml --only lock,design,bench -j 4 --out $out/eco1_function
-
 # Check the flow's own scripts
 step scripts python3 -m pytest -q scripts/
 

@@ -4,28 +4,21 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 usage() {
-    echo "usage: scripts/own_checks.sh [--top rata_wge|eco1] [--out DIR]"
-    echo "  --top  rata_wge checks release 1.0 (default), eco1 checks release 1.1, the top with ECO 1"
-    echo "  --out  folder of the logs and of every check's work files"
-    echo "         (default: build/own_checks, or build/own_checks_eco1 for eco1)"
+    echo "usage: scripts/own_checks.sh [--out DIR]"
+    echo "  --out  folder of the logs and of every check's work files (default: build/own_checks)"
 }
 
 # Read the arguments
-top=rata_wge
 out=""
 while [ $# -gt 0 ]; do
     case $1 in
-        --top|--out)
+        --out)
             if [ $# -lt 2 ] || [ -z "$2" ]; then
                 usage >&2
                 echo "own_checks: $1 needs a value"
                 exit 1
             fi
-            if [ "$1" = --top ]; then
-                top=$2
-            else
-                out=$2
-            fi
+            out=$2
             shift 2
             ;;
         -h|--help)
@@ -40,44 +33,25 @@ while [ $# -gt 0 ]; do
     esac
 done
 
-# Pick the top's build and sign-off folders
-case $top in
-    rata_wge)
-        release="release 1.0"
-        top_build=build/rata_wge
-        top_signoff=build/signoff/rata_wge
-        ;;
-    eco1)
-        release="release 1.1 (release 1.0 with ECO 1)"
-        top_build=build/eco1
-        top_signoff=build/signoff/rata_wge_eco1
-        ;;
-    *)
-        usage >&2
-        echo "own_checks: unknown top $top"
-        exit 1
-        ;;
-esac
-
 # Pick the work folders
-# Release 1.0's checks keep their own folders under build/, which the hand-off reads.
-# Any other run keeps everything under its output folder, so that release 1.0's
-# results stay as they are.
-if [ "$top" = rata_wge ] && [ -z "$out" ]; then
+# The default run keeps its checks' folders under build/, which the hand-off reads.
+# A run with --out keeps everything under its output folder.
+top_build=build/rata_wge
+top_signoff=build/signoff/rata_wge
+if [ -z "$out" ]; then
     out=build/own_checks
     scan_part_out=build/scan/wge_part
     scan_top_out=build/scan/rata_wge
     xcheck_out=build/xcheck
     flat_out=build/flat_timing
 else
-    out=${out:-build/own_checks_$top}
     scan_part_out=$out/scan_part
     scan_top_out=$out/scan_top
     xcheck_out=$out/xcheck
     flat_out=$out/flat_timing
 fi
 mkdir -p "$out" || exit 1
-echo "own_checks: $release, top $top_build, sign-off $top_signoff, logs in $out"
+echo "own_checks: top $top_build, sign-off $top_signoff, logs in $out"
 passed=0
 failed=0
 failures=()
@@ -134,53 +108,29 @@ step() {
     fi
 }
 
-# Skip a partition check that release 1.0 already ran
-# ECO 1 changes the top alone and reads the released partition, so the partition's
-# own checks in build/own_checks stand for it.
-unchanged() {
-    echo "== $1: not repeated for $top, whose partition is release 1.0's build/wge_part (see build/own_checks/$1.log)"
-}
-
 # Check the inputs
-if [ "$top" = rata_wge ]; then
-    for file in build/wge_part/6_final.odb build/rata_wge/6_final.odb; do
-        if [ ! -f $file ]; then
-            echo "own_checks: missing $file"
-            exit 1
-        fi
-    done
-fi
+for file in build/wge_part/6_final.odb build/rata_wge/6_final.odb; do
+    if [ ! -f $file ]; then
+        echo "own_checks: missing $file"
+        exit 1
+    fi
+done
 
 # Check the partition
-if [ "$top" = rata_wge ]; then
-    step scan_part build/wge_part/6_final.odb -- \
-        scripts/scan_shift.sh wge_part --odb build/wge_part/6_final.odb --out $scan_part_out
-else
-    unchanged scan_part
-fi
+step scan_part build/wge_part/6_final.odb -- \
+    scripts/scan_shift.sh wge_part --odb build/wge_part/6_final.odb --out $scan_part_out
 
 # Check the top
 step scan_top $top_build/6_final.odb $top_build/reports/3_1_scan_chain_clk.txt \
     $top_build/reports/3_1_scan_chain_pclk.txt build/wge_part/6_final.v -- \
     scripts/scan_shift.sh rata_wge --odb $top_build/6_final.odb --part-netlist build/wge_part/6_final.v \
     --chain-reports $top_build/reports/3_1_scan_chain --out $scan_top_out
-if [ "$top" = rata_wge ]; then
-    step xcheck rtl tb/xcheck/rata_wge_xcheck_tb.v -- \
-        env XCHECK_OUT=$xcheck_out scripts/xcheck.sh
-else
-    step xcheck $top_build/src/rtl $top_build/src/tb/xcheck/rata_wge_xcheck_tb.v -- \
-        env XCHECK_OUT=$xcheck_out scripts/xcheck.sh --rtl $top_build/src/rtl \
-        --tb $top_build/src/tb/xcheck/rata_wge_xcheck_tb.v
-fi
-if [ "$top" = rata_wge ]; then
-    step part_gate_bench build/wge_part/6_final.v -- \
-        scripts/part_gate_bench.sh --netlist build/wge_part/6_final.v --jobs 4
-    step part_floorplan build/wge_part/6_final.odb -- env CHECK_ODB=build/wge_part/6_final.odb \
-        openroad -exit -no_init -no_splash -threads 4 scripts/check_floorplan.tcl
-else
-    unchanged part_gate_bench
-    unchanged part_floorplan
-fi
+step xcheck rtl tb/xcheck/rata_wge_xcheck_tb.v -- \
+    env XCHECK_OUT=$xcheck_out scripts/xcheck.sh
+step part_gate_bench build/wge_part/6_final.v -- \
+    scripts/part_gate_bench.sh --netlist build/wge_part/6_final.v --jobs 4
+step part_floorplan build/wge_part/6_final.odb -- env CHECK_ODB=build/wge_part/6_final.odb \
+    openroad -exit -no_init -no_splash -threads 4 scripts/check_floorplan.tcl
 step top_floorplan $top_build/6_final.odb -- env CHECK_ODB=$top_build/6_final.odb \
     openroad -exit -no_init -no_splash -threads 4 scripts/check_floorplan.tcl
 step combined_ir $top_signoff/report.json $top_build/6_final.def build/signoff/wge_part/report.json -- \
@@ -198,5 +148,5 @@ if [ $passed -eq 0 ] && [ $failed -eq 0 ]; then
     exit 1
 fi
 [ $failed -eq 0 ] || echo "failed: ${failures[*]}"
-echo "own_checks: $release: $passed passed, $failed failed"
+echo "own_checks: $passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -1,4 +1,4 @@
-"""Tests of the own checks' options for another top, on small made-up inputs."""
+"""Tests of the own checks' options, on small made-up inputs."""
 
 import hashlib
 import json
@@ -15,8 +15,8 @@ ROOT = HERE.parent
 
 
 @pytest.mark.parametrize("arguments, message", [
-    (["--top", "eco2"], "own_checks: unknown top eco2"),
-    (["--top"], "own_checks: --top needs a value"),
+    (["--top", "eco1"], "own_checks: unknown argument --top"),
+    (["--out"], "own_checks: --out needs a value"),
     (["--out", ""], "own_checks: --out needs a value"),
     (["--chain", "16"], "own_checks: unknown argument --chain"),
 ])

@@ -27,7 +27,8 @@ module rata_wge_tb;
   localparam logic [7:0] REG_ERROR = 8'h18;
   localparam logic [7:0] REG_PACKS = 8'h1C;
   localparam logic [7:0] REG_BLOCKS = 8'h20;
-  localparam logic [31:0] ID_VALUE = {16'h5747, 8'h01, 8'(`WGE_DEPTH)};
+  localparam logic [7:0] REG_PADDING = 8'h24;
+  localparam logic [31:0] ID_VALUE = {16'h5747, 8'h02, 8'(`WGE_DEPTH)};
 
   // Rate bounds: a block takes 4,096/d cycles, plus 7.5% for stalls (1,100 at d = 4), and a
   // pack of one or two blocks adds its first X chunk and the pipeline fill, under 200 cycles
@@ -229,6 +230,7 @@ module rata_wge_tb;
       REG_ERROR: return "ERROR";
       REG_PACKS: return "PACKS";
       REG_BLOCKS: return "BLOCKS";
+      REG_PADDING: return "PADDING";
       default: return $sformatf("offset 0x%02h", address);
     endcase
   endfunction
@@ -239,7 +241,8 @@ module rata_wge_tb;
   endfunction
 
   function automatic bit is_core_register(input logic [7:0] address);
-    return address == REG_CTRL || address == REG_STATUS || address == REG_ERROR || address == REG_PACKS || address == REG_BLOCKS;
+    return address == REG_CTRL || address == REG_STATUS || address == REG_ERROR || address == REG_PACKS || address == REG_BLOCKS
+           || address == REG_PADDING;
   endfunction
 
   function automatic bit is_mapped(input logic [7:0] address);
@@ -674,7 +677,7 @@ module rata_wge_tb;
     int block_sum;
     logic [3:0] error_sum;
 
-    folder = {"tests/cases/", name, "/"};
+    folder = {case_root(), name, "/"};
     first_pack = pack_fill;
     packs = 0;
     for (int i = 0; i < MAX_INFO; i++) info_mem[i] = SENTINEL;
@@ -739,6 +742,7 @@ module rata_wge_tb;
     ing_fill += beats;
     tile_fill += packs;
     pack_fill += packs;
+    load_padding(folder, first_pack, packs);
     note($sformatf("case %s: %0d packs, %0d descriptors, %0d raw beats, %0d blocks, ERROR bits %h, flags %h",
                    name, packs, descs, beats, blocks, info_mem[5][3:0], info_mem[6]));
   endtask
@@ -844,6 +848,7 @@ module rata_wge_tb;
     apb_check(REG_BLOCKS, blocks);
     apb_check(REG_ERROR, {28'h0, error_bits});
     apb_check(REG_STATUS, 32'h0);
+    check_padding();
     note($sformatf("PACKS %0d, BLOCKS %0d, ERROR %h and STATUS idle as expected", packs, blocks, error_bits));
   endtask
 
@@ -1157,6 +1162,7 @@ module rata_wge_tb;
       apb_check_refused(1'b0, address, 32'h0, 1'b1);
       apb_check_refused(1'b1, address, 32'hFFFF_FFFF, 1'b0);
     end
+    check_padding_refused();
     note("core registers refused while the core is in reset");
     move_off_edges();
     rst_n = 1'b1;
@@ -1170,6 +1176,7 @@ module rata_wge_tb;
     apb_check(REG_ERROR, 32'h0);
     apb_check(REG_PACKS, 32'h0);
     apb_check(REG_BLOCKS, 32'h0);
+    check_padding();
     note("reset values correct");
 
     // Read-only registers and reserved bits
@@ -1183,6 +1190,7 @@ module rata_wge_tb;
     apb_check(REG_PACKS, 32'h0);
     apb_write(REG_BLOCKS, 32'hFFFF_FFFF);
     apb_check(REG_BLOCKS, 32'h0);
+    check_padding_read_only();
     apb_write(REG_ERROR, 32'hFFFF_FFFF);
     apb_check(REG_ERROR, 32'h0);
     apb_write(REG_CTRL, 32'hFFFF_FFFE);
@@ -1251,6 +1259,7 @@ module rata_wge_tb;
     apb_check(REG_STATUS, 32'h1);
     apb_read(REG_BLOCKS, data);
     if (data > 1 + blocks_of(first_a, packs_a)) fail($sformatf("BLOCKS reads %0d in the middle of the first pack", data));
+    check_padding_running();
     enable_ports();
     note("ports reopened");
 
@@ -1336,6 +1345,7 @@ module rata_wge_tb;
       wait_core_in_reset(1'b0);
       wait_core_state_clear();
       apb_check(REG_CTRL, 32'h0);
+      check_padding();
       if (trial % 4 == 0) begin
         apb_check(REG_PACKS, 32'h0);
         apb_check(REG_BLOCKS, 32'h0);
@@ -1374,6 +1384,7 @@ module rata_wge_tb;
     enable_ports();
     wait_tiles(tile_queue_count, 100000);
     check_counters(packs, blocks_of(first, packs), errors_of(first, packs));
+    run_padding_core_reset(first, packs);
   endtask
 
   task automatic run_reset_apb();
@@ -1474,6 +1485,7 @@ module rata_wge_tb;
       apb_read(REG_BLOCKS, count);
       if (count < last_blocks || count > 4 * blocks_of(first, packs)) fail($sformatf("BLOCKS reads %0d after presetn", count));
       last_blocks = count;
+      check_padding_running();
       if (kind == 3) note($sformatf("trial %0d: presetn with no access in flight, CTRL %0d", trial, ctrl));
       else note($sformatf("trial %0d: presetn at %.3f ns from the access start, access %s, CTRL %0d", trial, fall_time - cut_start,
                           choose(cut_completed, "completed", "cut"), ctrl));
@@ -1562,6 +1574,7 @@ module rata_wge_tb;
       apb_check(REG_ERROR, 32'h0);
       apb_check(REG_PACKS, 32'h0);
       apb_check(REG_BLOCKS, 32'h0);
+      check_padding();
 
       // Checked traffic
       queue_packs(first, packs);
@@ -1570,6 +1583,8 @@ module rata_wge_tb;
       check_counters(packs, blocks_of(first, packs), errors_of(first, packs));
     end
   endtask
+
+  `include "rata_wge_tb_padding.svh"
 
   // Main sequence
   initial begin

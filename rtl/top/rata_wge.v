@@ -80,6 +80,8 @@ module rata_wge #(
 
   wire [3:0]  error_set;
   wire        pack_take;
+  wire [12:0] pack_tokens;
+  wire [12:0] pack_kept;
   wire        tile_done;
   wire        block_sent;
   wire        table_busy;
@@ -115,6 +117,8 @@ module rata_wge #(
     .read_value    (read_value),
     .error_set     (error_set),
     .pack_start    (pack_take),
+    .pack_tokens   (pack_tokens),
+    .pack_kept     (pack_kept),
     .tile_done     (tile_done),
     .block_sent    (block_sent),
     .engine_busy   (table_busy),
@@ -125,8 +129,6 @@ module rata_wge #(
   wire        desc_ready_q;
   wire        pack_load;
   wire        pack_pending;
-  wire [12:0] pack_tokens;
-  wire [12:0] pack_kept;
   wire [6:0]  pack_segments;
   wire        accept_idle;
   wire        mask_idle;

@@ -24,7 +24,7 @@ module wge_top_apb #(
   input  wire        core_in_reset
 );
 
-  localparam [31:0] ID_VALUE = {16'h5747, 8'h01, DEPTH};
+  localparam [31:0] ID_VALUE = {16'h5747, 8'h02, DEPTH};
 
   reg waiting;
 
@@ -47,7 +47,8 @@ module wge_top_apb #(
   wire access = psel & penable & ~pready & ~waiting;
   wire at_id = (paddr == 8'h00);
   wire at_state = (paddr == 8'h04);
-  wire at_core = (paddr == 8'h10) | (paddr == 8'h14) | (paddr == 8'h18) | (paddr == 8'h1C) | (paddr == 8'h20);
+  wire at_core = (paddr == 8'h10) | (paddr == 8'h14) | (paddr == 8'h18) | (paddr == 8'h1C) | (paddr == 8'h20) |
+                 (paddr == 8'h24);
   wire local_read = access & (at_id | at_state);
   wire refused = access & ((at_core & in_reset) | ~(at_id | at_state | at_core));
   wire launch = access & at_core & ~in_reset & ~acknowledge_sync;

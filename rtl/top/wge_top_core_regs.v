@@ -15,6 +15,8 @@ module wge_top_core_regs (
 
   input  wire [3:0]  error_set,
   input  wire        pack_start,
+  input  wire [12:0] pack_tokens,
+  input  wire [12:0] pack_kept,
   input  wire        tile_done,
   input  wire        block_sent,
   input  wire        engine_busy,
@@ -25,6 +27,7 @@ module wge_top_core_regs (
   localparam [3:0] STATUS = 4'd5;
   localparam [3:0] ERROR = 4'd6;
   localparam [3:0] PACKS = 4'd7;
+  localparam [3:0] BLOCKS = 4'd8;
 
   reg        armed;
   reg [3:0]  error_bits;
@@ -32,6 +35,8 @@ module wge_top_core_regs (
   reg [31:0] blocks;
   reg [3:0]  packs_open;
   reg        tile_counted;
+  reg [31:0] padding;
+  reg        pack_counted;
 
   wire request_sync;
 
@@ -55,7 +60,8 @@ module wge_top_core_regs (
       STATUS: selected = {31'd0, busy};
       ERROR: selected = {28'd0, error_bits};
       PACKS: selected = packs;
-      default: selected = blocks;
+      BLOCKS: selected = blocks;
+      default: selected = padding;
     endcase
   end
 
@@ -102,6 +108,27 @@ module wge_top_core_regs (
       packs <= packs + {31'd0, tile_counted};
       blocks <= blocks + {31'd0, block_sent};
       packs_open <= packs_open + {3'd0, pack_start} - {3'd0, tile_counted};
+    end
+  end
+
+  // Padding count
+  // A pack's padding tokens (N - T) are taken in the cycle of the take and added in the
+  // next, so the subtraction and the 32-bit addition each have a cycle of their own.
+  reg [12:0] padding_step;
+
+  always @(posedge clk) begin
+    padding_step <= pack_tokens - pack_kept;
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      pack_counted <= 1'b0;
+      padding <= 32'd0;
+    end else begin
+      pack_counted <= pack_start;
+      if (pack_counted) begin
+        padding <= padding + {19'd0, padding_step};
+      end
     end
   end
 

@@ -9,7 +9,7 @@ module rata_wge_xcheck_tb;
   localparam integer IDLE_CYCLES = 300;
   localparam integer APB_TIMEOUT = 100;
   localparam integer WATCHDOG_NS = 20000;
-  localparam [31:0] ID_VALUE = {16'h5747, 8'h01, 8'd`WGE_DEPTH};
+  localparam [31:0] ID_VALUE = {16'h5747, 8'h02, 8'd`WGE_DEPTH};
 
   // Ports of the design
   reg          clk;
