@@ -76,7 +76,9 @@ module rata_wge #(
   wire [31:0] request_wdata;
   wire        acknowledge;
   wire [31:0] read_value;
+  wire [31:0] prdata;
   wire        pready;
+  wire        pslverr;
 
   wire [3:0]  error_set;
   wire        pack_take;
@@ -94,9 +96,9 @@ module rata_wge #(
     .pwrite        (apb_pwrite),
     .paddr         (apb_paddr),
     .pwdata        (apb_pwdata),
-    .prdata        (apb_prdata),
+    .prdata        (prdata),
     .pready        (pready),
-    .pslverr       (apb_pslverr),
+    .pslverr       (pslverr),
     .request       (request),
     .request_index (request_index),
     .request_write (request_write),
@@ -338,7 +340,11 @@ module rata_wge #(
   assign ing_ready = ing_ready_q & core_rst_n;
   assign desc_ready = desc_ready_q & core_rst_n;
   assign drn_valid = drn_valid_q & core_rst_n;
+  // Gate the bridge's data and error like its pready. Its registers clear one pclk
+  // edge after the synchronized reset, which lets a read answered at that edge through.
   assign apb_pready = pready & apb_rst_n;
+  assign apb_prdata = prdata & {32{apb_rst_n}};
+  assign apb_pslverr = pslverr & apb_rst_n;
 
   // Partitions
 
