@@ -26,6 +26,8 @@ touch a folder that holds files but no manifest. In the file names below,
 file                                        contents                                          mode, corner
 ==========================================  ================================================  ==================
 ``manifest.csv``                            one row for every file of the set
+``release.txt``                             the release, the commit and each level's
+                                            sign-off verdict with its open items
 ``gds/rata_wge.gds``                        the top's layout, the partition's in its eight
                                             instances
 ``lef/rata_wge.lef``                        the top's abstract, supply pins on M9
@@ -67,10 +69,16 @@ netlist is the one that sign-off exported, that the top's views are newer
 than its final database and SPEF, and that the top's GDS holds the partition
 as drawn in its own GDS (``checks/gds.log``). The status column reads
 ``ok``, or ``MISSING``, ``STALE`` (made from another database, or older than
-a result that it must follow) or ``FAILED``, and ``make handoff`` fails when
-any row is not ``ok``. A commit that ends in ``-dirty`` was collected from a
-checkout with uncommitted changes. Accept a set only when every row reads
-``ok`` and the commit is clean.
+a result that it must follow), ``FAILED`` or ``OPEN``, and ``make handoff``
+fails when any row is not ``ok``. A set is collected from a sign-off that reads
+SIGNOFF OPEN, but it is not signed off. ``release.txt`` then says so and lists
+every check of that level that did not pass, with its failed items and the
+level's rows of ``signoff/pending``, and every row that rests on that sign-off
+(the level's own files and those of both levels) reads ``OPEN``. A sign-off
+that reads SIGNOFF FAIL or that does not match the present files leaves its
+rows ``STALE``. A commit that ends in ``-dirty`` was collected from a checkout
+with uncommitted changes. Accept a set only when every row reads ``ok`` and the
+commit is clean.
 
 Corners and conditions
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -7,16 +7,15 @@ corner, its source, the commit of the checkout and its SHA-256. A file that is
 expected but missing, older than what it was made from, or made from another
 database than the present one gets a row with that status, and the run fails.
 
-A release made by an ECO on the top (--eco) takes the top from the ECO's build
-and sign-off folders and the partition from release 1.0. Its set opens with
-release.txt, which names the release, the ECO's patches and the commit, and it
-carries the own checks of the ECO's top.
+The set opens with release.txt, which names the release, the commit and the
+verdict of each level's sign-off. Where a level's sign-off reads SIGNOFF OPEN,
+release.txt says that the release is not signed off and lists every check that
+failed, and each row that rests on that sign-off reads OPEN, so the run fails.
 """
 
 import argparse
 import concurrent.futures
 import csv
-import functools
 import glob
 import hashlib
 import json
@@ -31,32 +30,7 @@ LEVELS = ("wge_part", "rata_wge")
 CORNERS = {"slow": "SS", "fast": "FF", "typical": "TT"}
 TIMED_CORNERS = ("SS", "FF")
 VERDICTS = ("PASS", "OPEN")
-
-# Releases of the top made by an ECO on release 1.0
-# Each takes the top from its own build and sign-off folders and the partition from release 1.0.
-ECOS = {
-    "eco1": {
-        "release": "1.1",
-        "base": "1.0",
-        "name": "ECO 1",
-        "build": "build/eco1",
-        "signoff": "rata_wge_eco1",
-        "config": "signoff/rata_wge_eco1.toml",
-        "patches": "eco",
-        "sources": ("eco", "flow/eco1", "signoff/rata_wge_eco1.toml", "designs/rata_wge_eco1.json"),
-    },
-}
-
-# Own checks of an ECO's top that read its database or its patched RTL
-# Each log must name the ECO's build folder, hold the pass line and postdate what it read.
-ECO_CHECKS = (
-    ("scan_top", "scan shift through all 18 chains of the top's final database", r"scan_shift: rata_wge passed",
-     "database"),
-    ("xcheck", "four-state reset check of the patched RTL", r"xcheck: passed", "rtl"),
-    ("top_floorplan", "floorplan and scan check of the top's final database", r"Floorplan check passed",
-     "database"),
-    ("vt_share", "SLVT share of each level and of the engine", r"vt_share: passed", "database"),
-)
+RELEASE = "1.1"
 
 
 def sha256(path):
@@ -193,122 +167,75 @@ def newer_than(path, references):
     return [reference for reference in references if os.path.getmtime(reference) >= stamp]
 
 
-def eco_changes(root, paths):
-    """The ECO's files that the commit does not hold as they are: changed or untracked."""
-    status = subprocess.run(["git", "-C", root, "status", "--porcelain", "--untracked-files=all", "--", *paths],
-                            capture_output=True, text=True)
-    if status.returncode != 0:
-        sys.exit(f"handoff: FAILED: git status failed in {root}: {status.stderr.strip()}")
-    return [line[3:] for line in status.stdout.splitlines() if line.strip()]
+def open_items(report):
+    """The checks of a report that did not pass, each with its failed items."""
+    items = []
+    for name, check in sorted(report.get("checks", {}).items()):
+        status = check.get("status", "")
+        if status in ("pass", "n/a"):
+            continue
+        failed = [item for item in check.get("items", []) if item.get("status") not in ("pass", "n/a")]
+        items.append((name, status, [f"{item.get('name')}: {item.get('text', '')}" for item in failed]))
+    return items
 
 
-def missing_eco_inputs(build, signoff):
-    """The ECO's files without which no set can be collected."""
-    needed = [os.path.join(build, name) for name in ("6_final.odb", "6_final.gds", "6_final.v", "6_final.spef",
-                                                     "6_final.def")]
-    needed.append(os.path.join(signoff, "report.json"))
-    return [path for path in needed if not os.path.isfile(path)]
+def mark_open(rows, opened):
+    """Mark OPEN the rows that rest on the sign-off of an open level: its own, and those of both levels."""
+    for row in rows:
+        if row["status"] == "ok" and opened and (row["level"] in opened or row["level"] in ("both", "flat", "")):
+            row["status"] = "OPEN"
+            row["note"] = "; ".join(filter(None, [f"sign-off of {', '.join(opened)} reads SIGNOFF OPEN",
+                                                  row["note"]]))
 
 
-def write_release(collection, eco, commit, changes, top_signoff):
-    """release.txt and the manifest's first row, naming the release, its ECO and the commit."""
-    patches = sorted(glob.glob(os.path.join(collection.root, eco["patches"], "*.patch")))
-    if not patches:
-        collection.add("release.txt", f"release {eco['release']}", status="MISSING",
-                       source=eco["patches"], note=f"no {eco['name']} patches in {eco['patches']}/")
-        return
-    lines = [f"Rata-WGE release {eco['release']}",
-             "",
-             f"Release {eco['release']} is release {eco['base']} with {eco['name']} on the top rata_wge. "
-             f"The partition wge_part is release {eco['base']}'s.",
-             "",
-             f"commit {commit}",
-             f"top build {eco['build']}",
-             f"top sign-off {collection.relative(top_signoff)}",
-             "",
-             f"{eco['name']} patches, applied in this order (SHA-256):"]
-    lines += [f"  {collection.relative(path)} {sha256(path)}" for path in patches]
-    if changes:
-        lines += ["", "Files of the ECO that the commit does not hold as they are:"]
-        lines += [f"  {path}" for path in changes]
+def pending_rows(root, level):
+    """The rows of signoff/pending that name a level."""
+    path = os.path.join(root, "signoff", "pending")
+    if not os.path.isfile(path):
+        return []
+    with open(path) as source:
+        return [line.rstrip() for line in source if line.split(":", 1)[0].strip() == level]
+
+
+def write_release(collection, commit, reports, stale, signoff):
+    """release.txt and the manifest's first row, naming the release, the commit and each level's verdict."""
+    lines = [f"Rata-WGE release {RELEASE}", "", f"commit {commit}", ""]
+    signed = True
+    for level in LEVELS:
+        verdict = reports[level].get("verdict", "none")
+        source = collection.relative(os.path.join(signoff[level], "report.json"))
+        if verdict == "PASS" and not stale[level]:
+            lines.append(f"{level}: signed off, SIGNOFF PASS ({source})")
+            continue
+        signed = False
+        lines.append(f"{level}: NOT SIGNED OFF, SIGNOFF {verdict} ({source})")
+        if stale[level]:
+            lines.append(f"  the report is not current: {stale[level]}")
+        for name, status, failed in open_items(reports[level]):
+            lines.append(f"  open: {name} ({status})")
+            lines += [f"    {item}" for item in failed]
+        rows = pending_rows(collection.root, level)
+        if rows:
+            lines.append("  signoff/pending:")
+            lines += [f"    {row}" for row in rows]
+    lines += ["", f"Release {RELEASE} is signed off." if signed else
+              f"Release {RELEASE} is NOT signed off: the levels above that are not signed off have open items."]
     with open(os.path.join(collection.out, "release.txt"), "w") as sink:
         sink.write("\n".join(lines) + "\n")
-    note = f"release {eco['release']} = release {eco['base']} + {eco['name']}, commit {commit}"
-    if changes:
-        note += f"; {len(changes)} ECO files not committed"
-    collection.add("release.txt", f"release {eco['release']}: release {eco['base']} with {eco['name']} on the top",
-                   "both", source=", ".join(collection.relative(path) for path in patches), note=note)
-
-
-def names_any(path, folders):
-    """Whether a log names any of the folders, such as the top's build folder that it checked."""
-    with open(path, errors="replace") as source:
-        text = source.read()
-    return any(folder in text for folder in folders)
-
-
-@functools.lru_cache(maxsize=None)
-def present_digest(path):
-    return sha256(path) if os.path.isfile(path) else None
-
-
-def changed_inputs(log, root):
-    """Number of inputs that an own check's log records, and those that differ from the present files."""
-    recorded = last_lines(log, r"own_checks: input \S+ sha256 [0-9a-f]{64}$")
-    changed = []
-    for line in recorded:
-        _, _, path, _, digest = line.split()
-        if present_digest(os.path.join(root, path)) != digest:
-            changed.append(path)
-    return len(recorded), changed
-
-
-def recorded_status(log, root, status, note):
-    """Status of an own check's log from the input digests it records, else the given one."""
-    recorded, changed = changed_inputs(log, root)
-    if not recorded:
-        return "FAILED", "the log records no digests of its inputs, so what it checked is unknown"
-    if changed:
-        return "STALE", f"{', '.join(changed)} changed since the check"
-    return status, note
-
-
-def judge_own_log(path, passed, references, folders, root):
-    """Status and note of an own check's log of an ECO's top."""
-    if not os.path.isfile(path):
-        return "MISSING", f"{path} does not exist"
-    with open(path, errors="replace") as source:
-        text = source.read()
-    if not names_any(path, folders):
-        return "FAILED", f"the log names none of {', '.join(folders)}, so it checked another top"
-    if not re.search(passed, text, re.M):
-        return "FAILED", f"no line like {passed}"
-    status, note = recorded_status(path, root, "ok", "")
-    if status != "ok":
-        return status, note
-    older = newer_than(path, [reference for reference in references if os.path.exists(reference)])
-    if older:
-        return "STALE", f"older than {', '.join(older)}"
-    return "ok", re.search(passed, text, re.M).group(0)
+    collection.add("release.txt", f"release {RELEASE}: commit and the verdict of each level's sign-off", "both",
+                   source="sign-off's reports", status="ok" if signed else "OPEN",
+                   note="signed off" if signed else "not signed off")
+    return signed
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--out", required=True, help="the hand-off folder, emptied first")
     parser.add_argument("--signoff", default="build/signoff", help="sign-off's output folder of both levels")
-    parser.add_argument("--own-checks", help="the own checks' folder (default: build/own_checks, "
-                                              "or build/own_checks_NAME with --eco NAME)")
-    parser.add_argument("--flat-timing", help="the flat timing's folder (default: build/flat_timing, "
-                                              "or flat_timing in the own checks' folder with --eco)")
+    parser.add_argument("--own-checks", default="build/own_checks", help="the own checks' folder")
+    parser.add_argument("--flat-timing", default="build/flat_timing", help="the flat timing's folder")
     parser.add_argument("--jobs", type=int, default=2)
-    parser.add_argument("--eco", choices=sorted(ECOS),
-                        help="collect the release that this ECO makes: its top from its own build and sign-off "
-                             "folders, the partition from release 1.0")
     args = parser.parse_args()
-    if args.own_checks is None:
-        args.own_checks = f"build/own_checks_{args.eco}" if args.eco else "build/own_checks"
-    if args.flat_timing is None:
-        args.flat_timing = os.path.join(args.own_checks, "flat_timing") if args.eco else "build/flat_timing"
 
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     os.chdir(root)
@@ -316,26 +243,10 @@ def main():
     build = {level: os.path.join(root, "build", level) for level in LEVELS}
     signoff = {level: os.path.join(os.path.abspath(args.signoff), level) for level in LEVELS}
     configs = {level: os.path.join(root, "signoff", f"{level}.toml") for level in LEVELS}
-    eco = ECOS.get(args.eco)
-    if eco:
-        build["rata_wge"] = os.path.join(root, eco["build"])
-        signoff["rata_wge"] = os.path.join(os.path.abspath(args.signoff), eco["signoff"])
-        configs["rata_wge"] = os.path.join(root, eco["config"])
-        eco_folders = [eco["build"] + "/", os.path.realpath(build["rata_wge"]) + "/"]
     scripts = os.path.join(root, "scripts")
     flow_home = os.environ.get("FLOW_HOME")
     if not flow_home or not os.path.isdir(flow_home):
         sys.exit("handoff: FAILED: FLOW_HOME does not name the flow's installation")
-
-    # Check that the ECO's build and sign-off have finished
-    # The collection builds nothing, and a previous set is left as it is.
-    if eco:
-        absent = missing_eco_inputs(build["rata_wge"], signoff["rata_wge"])
-        if absent:
-            for path in absent:
-                print(f"handoff: missing {shown(path, root)}")
-            sys.exit(f"handoff: FAILED: {eco['name']} is not built and signed off; make eco1-views and "
-                     f"signoff run {eco['config']} must finish first")
 
     # Empty the folder
     # Only a folder that holds a manifest, or nothing, is emptied.
@@ -344,23 +255,25 @@ def main():
     shutil.rmtree(out, ignore_errors=True)
     os.makedirs(out)
     commit = checkout_commit(root)
-    changes = eco_changes(root, eco["sources"]) if eco else []
-    if changes and not commit.endswith("-dirty"):
-        commit += "-dirty"
     collection = Collection(root, out, commit)
     print(f"handoff: collecting into {out} at commit {collection.commit}")
-    if eco:
-        print(f"handoff: release {eco['release']}, release {eco['base']} with {eco['name']}")
-        write_release(collection, eco, commit, changes, signoff["rata_wge"])
 
     # Check sign-off's reports against the present database
     reports = {}
     stale = {}
+    found = {}
+    for level in LEVELS:
+        found[level], stale[level] = check_signoff(root, os.path.join(signoff[level], "report.json"))
+        reports[level] = found[level] or {}
+
+    # Name the release and each level's verdict
+    # Rows that rest on a sign-off that is not PASS are marked OPEN once the set is collected.
+    write_release(collection, commit, reports, stale, signoff)
+    opened = [level for level in LEVELS if reports[level].get("verdict") == "OPEN" and not stale[level]]
+
     for level in LEVELS:
         path = os.path.join(signoff[level], "report.json")
-        report, problem = check_signoff(root, path)
-        reports[level] = report or {}
-        stale[level] = problem
+        report, problem = found[level], stale[level]
         name = f"signoff/{level}_report.json"
         if report is None:
             collection.add(name, "sign-off report", level, source=collection.relative(path),
@@ -650,10 +563,6 @@ def main():
         status, note = own_status(path)
         if not path.endswith(".png") and last_lines(path, r"combined_ir: FAILED"):
             status, note = "FAILED", last_lines(path, r"combined_ir: FAILED")[0]
-        elif eco and path.endswith(".txt") and not names_any(path, eco_folders):
-            status, note = "FAILED", f"names none of {', '.join(eco_folders)}, so it combined another top"
-        elif eco and path.endswith(".log"):
-            status, note = recorded_status(path, root, status, note)
         collection.ship(path, f"ir/{os.path.basename(path)}", "combined IR drop of both levels", "both",
                         status=status, note=note)
     if not combined:
@@ -699,30 +608,10 @@ def main():
         status, note = own_status(flat_log)
         if not last_lines(flat_log, r"flat_timing: passed"):
             status, note = "FAILED", "the flat timing check did not pass"
-        elif eco and not names_any(flat_log, eco_folders):
-            status, note = "FAILED", f"names none of {', '.join(eco_folders)}, so it timed another top"
-        elif eco:
-            status, note = recorded_status(flat_log, root, status, note)
         collection.ship(flat_log, "timing/flat_timing.log", "flat timing check, all modes and corners", "flat",
                         status=status, note=note)
     else:
         collection.ship(flat_log, "timing/flat_timing.log", "flat timing check", "flat")
-
-    # Own checks of the ECO's top
-    if eco:
-        database = os.path.join(build["rata_wge"], "6_final.odb")
-        rtl = sorted(glob.glob(os.path.join(build["rata_wge"], "src", "rtl", "**", "*.v*"), recursive=True))
-        for name, what, passed, read in ECO_CHECKS:
-            path = os.path.join(args.own_checks, f"{name}.log")
-            references = [database]
-            if read == "rtl":
-                references = [max(rtl, key=os.path.getmtime)] if rtl else []
-            status, note = judge_own_log(path, passed, references, eco_folders, root)
-            if status == "MISSING":
-                collection.add(f"checks/{name}.log", what, "rata_wge", source=collection.relative(path),
-                               status=status, note=note)
-                continue
-            collection.ship(path, f"checks/{name}.log", what, "rata_wge", status=status, note=note)
 
     summary_file = os.path.join(out, "timing", "summary.csv")
     os.makedirs(os.path.dirname(summary_file), exist_ok=True)
@@ -761,6 +650,9 @@ def main():
         collection.add("power/rata_wge_power.txt", "power check of the peak run", "rata_wge", status="MISSING",
                        note="sign-off's report has no power check")
 
+    # Mark the rows that rest on an open sign-off
+    mark_open(collection.rows, opened)
+
     # List the checks' own logs and reports
     listed = {row["file"] for row in collection.rows}
     for folder, subfolders, files in sorted(os.walk(out)):
@@ -769,7 +661,8 @@ def main():
             relative = os.path.relpath(os.path.join(folder, name), out)
             if relative not in listed and relative != "manifest.csv":
                 collection.add(relative, "log or report of a check that the collection ran",
-                               source="scripts/handoff.py")
+                               source="scripts/handoff.py", status="OPEN" if opened else "ok",
+                               note=f"sign-off of {', '.join(opened)} reads SIGNOFF OPEN" if opened else "")
 
     # Write the manifest and judge the set
     collection.write_manifest()
@@ -778,7 +671,7 @@ def main():
     if failures:
         for row in failures:
             print(f"handoff: {row['status']} {row['file']}: {row['note']}")
-        print(f"handoff: FAILED: {len(failures)} files missing, stale or failed")
+        print(f"handoff: FAILED: {len(failures)} files missing, stale, failed or resting on an open sign-off")
         sys.exit(1)
     print("handoff: complete")
 

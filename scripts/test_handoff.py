@@ -195,3 +195,76 @@ def test_gds_with_missing_instances_fails(tmp_path):
     run = check_gds(tmp_path, 20, 7)
     assert run.returncode == 1
     assert "7 times, 8 expected" in run.stdout
+
+
+# Release note and the gate on the verdict
+
+
+def collection_for(tmp_path):
+    out = tmp_path / "set"
+    out.mkdir()
+    return handoff.Collection(str(tmp_path), str(out), "0123abc")
+
+
+def open_report():
+    return {"verdict": "OPEN",
+            "checks": {"slack": {"status": "pass", "items": []},
+                       "drc": {"status": "fail", "items": [
+                           {"name": "M2.S.5", "status": "fail", "text": "12 corner spacing faults"},
+                           {"name": "M1.S.1", "status": "pass", "text": "clean"}]},
+                       "antenna": {"status": "n/a", "items": []}}}
+
+
+def test_open_items_lists_only_what_failed():
+    items = handoff.open_items(open_report())
+    assert items == [("drc", "fail", ["M2.S.5: 12 corner spacing faults"])]
+
+
+def test_release_of_an_open_signoff_is_not_signed_off(tmp_path):
+    (tmp_path / "signoff").mkdir()
+    (tmp_path / "signoff" / "pending").write_text("rata_wge:drc    corner spacing on M2\nwge_part:ir  other level\n")
+    collection = collection_for(tmp_path)
+    reports = {"wge_part": {"verdict": "PASS", "checks": {}}, "rata_wge": open_report()}
+    signed = handoff.write_release(collection, "0123abc", reports, {"wge_part": None, "rata_wge": None},
+                                   {level: str(tmp_path / level) for level in handoff.LEVELS})
+    text = (tmp_path / "set" / "release.txt").read_text()
+    assert not signed
+    assert "wge_part: signed off, SIGNOFF PASS" in text
+    assert "rata_wge: NOT SIGNED OFF, SIGNOFF OPEN" in text
+    assert "open: drc (fail)" in text and "M2.S.5: 12 corner spacing faults" in text
+    assert "rata_wge:drc    corner spacing on M2" in text and "wge_part:ir" not in text
+    assert "is NOT signed off" in text
+    assert collection.rows[0]["status"] == "OPEN"
+
+
+def test_release_of_a_stale_pass_is_not_signed_off(tmp_path):
+    collection = collection_for(tmp_path)
+    reports = {level: {"verdict": "PASS", "checks": {}} for level in handoff.LEVELS}
+    stale = {"wge_part": None, "rata_wge": "made from another database: build/rata_wge/6_final.odb changed"}
+    signed = handoff.write_release(collection, "0123abc", reports, stale,
+                                   {level: str(tmp_path / level) for level in handoff.LEVELS})
+    text = (tmp_path / "set" / "release.txt").read_text()
+    assert not signed and "rata_wge: NOT SIGNED OFF, SIGNOFF PASS" in text and "not current" in text
+    assert collection.rows[0]["status"] == "OPEN"
+
+
+def test_release_of_two_passes_is_signed_off(tmp_path):
+    collection = collection_for(tmp_path)
+    reports = {level: {"verdict": "PASS", "checks": {}} for level in handoff.LEVELS}
+    signed = handoff.write_release(collection, "0123abc", reports, {level: None for level in handoff.LEVELS},
+                                   {level: str(tmp_path / level) for level in handoff.LEVELS})
+    text = (tmp_path / "set" / "release.txt").read_text()
+    assert signed and "Release 1.1 is signed off." in text
+    assert collection.rows[0]["status"] == "ok"
+
+
+def test_rows_on_an_open_signoff_are_marked():
+    rows = [{"file": "gds/rata_wge.gds", "level": "rata_wge", "status": "ok", "note": ""},
+            {"file": "lef/wge_part.lef", "level": "wge_part", "status": "ok", "note": ""},
+            {"file": "ir/combined_ir.txt", "level": "both", "status": "ok", "note": "2.6%"},
+            {"file": "lib/rata_wge_slow.lib", "level": "rata_wge", "status": "STALE", "note": "older"}]
+    handoff.mark_open(rows, ["rata_wge"])
+    assert [row["status"] for row in rows] == ["OPEN", "ok", "OPEN", "STALE"]
+    assert rows[2]["note"] == "sign-off of rata_wge reads SIGNOFF OPEN; 2.6%"
+    handoff.mark_open(rows, [])
+    assert rows[1]["status"] == "ok"
