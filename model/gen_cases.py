@@ -114,6 +114,29 @@ def random_segments(rng, tokens, pad_share, longest):
     return segments
 
 
+def alternating_segments(rng, kept, share, kept_run):
+    """Kept runs of kept_run[0] to kept_run[1] tokens, each followed by a short padding run, padding at share."""
+    ratio = share / (1 - share)
+    padding = round(kept * ratio)
+    segments = []
+    kept_sum = 0
+    padding_sum = 0
+    while kept_sum < kept:
+        length = min(kept - kept_sum, rng.randint(*kept_run))
+        segments.append((length, False))
+        kept_sum += length
+
+        # Follow the share with some jitter, leaving at least one token for the last run
+        left = padding - padding_sum
+        run = round(kept_sum * ratio) - padding_sum + rng.choice((-1, 0, 1))
+        run = left if kept_sum == kept else min(max(1, run), left - 1)
+        if run > 0:
+            segments.append((run, True))
+            padding_sum += run
+    assert padding_sum == padding and len(segments) <= model.MAX_SEGMENTS
+    return segments
+
+
 def padded_segments(rng, tokens, low, high, longest):
     """Random segments whose padding share lies in [low, high] and that end in a short block."""
     while True:
@@ -148,6 +171,22 @@ def padded_case():
     packs.append(random_pack(rng, padded_segments(rng, 512, 0.17, 0.23, 40)))
     return Case("padded", "A 48-token pack keeping 15, 16 and 9 tokens of its chunks, three packs with 3, 1 and 15 "
                 "padding tokens early, and a 512-token pack with about 20% padding ending in a short block.", packs)
+
+
+def padding_runs_case():
+    rng = random.Random(1010)
+    packs = []
+
+    # 75% padding: kept runs of 4 to 8 tokens, within the 64 segments of a pack
+    for kept in (128, 160, 160):
+        packs.append(random_pack(rng, alternating_segments(rng, kept, 0.75, (4, 8))))
+
+    # 12.5% padding: kept runs of 18 to 24 tokens, padding runs of about 3
+    for kept in (124, 156, 156):
+        packs.append(random_pack(rng, alternating_segments(rng, kept, 0.125, (18, 24))))
+    return Case("padding_runs", "Two streams of three packs whose kept runs alternate with short padding runs: "
+                "packs of 8, 10 and 10 blocks with 75% padding, then packs of 8, 10 and 10 blocks with 12.5% "
+                "padding in runs of about 3 tokens, each ending in a short block.", packs)
 
 
 def special_dense_first(rng):
@@ -376,9 +415,9 @@ def small_b_case():
                 [random_pack(rng, [(3, True), (30, False), (9, True), (28, False)])])
 
 
-CASE_BUILDERS = (workload_case, padded_case, special_case, short_packs_case, empty_case, desc_errors_case,
-                 random_case, small_a_case, small_b_case)
-FINITE_CASES = {"workload", "padded", "short_packs", "empty", "random", "small_a", "small_b"}
+CASE_BUILDERS = (workload_case, padded_case, padding_runs_case, special_case, short_packs_case, empty_case,
+                 desc_errors_case, random_case, small_a_case, small_b_case)
+FINITE_CASES = {"workload", "padded", "padding_runs", "short_packs", "empty", "random", "small_a", "small_b"}
 
 
 # Partition cases

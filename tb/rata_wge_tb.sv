@@ -18,6 +18,8 @@ module rata_wge_tb;
   localparam int MAX_TILES = 2048;
   localparam int TILE_BEATS = 1024;
   localparam int APB_TIMEOUT = 400;
+  localparam int PHASE_BINS = 8;
+  localparam int CUT_OFFSETS = 16;
 
   // Register map
   localparam logic [7:0] REG_ID = 8'h00;
@@ -132,6 +134,8 @@ module rata_wge_tb;
   logic [1:0] apb_sync;
   bit reset_checks_armed;
   bit apb_checks_armed;
+  bit apb_outputs_armed;
+  int presetn_low_edges;
   bit ports_open_allowed;
   bit random_inputs;
   bit drain_check_enabled;
@@ -473,6 +477,20 @@ module rata_wge_tb;
   always @(posedge pclk) begin
     pclk_rise_time = $realtime;
     pclk_cycle <= pclk_cycle + 1;
+
+    // Check that read data and PSLVERR show only with PREADY, in every cycle from one edge after the first APB reset
+    // took hold, when the bridge's power-up state has been cleared, through every later reset and random input
+    if (apb_outputs_armed) begin
+      if ($isunknown(apb_pready)) begin
+        fail($sformatf("apb_pready is %b (pclk cycle %0d)", apb_pready, pclk_cycle));
+      end else if (!apb_pready) begin
+        if (apb_prdata !== 32'h0) fail($sformatf("apb_prdata is %h while apb_pready is 0 (pclk cycle %0d)", apb_prdata, pclk_cycle));
+        if (apb_pslverr !== 1'b0) fail($sformatf("apb_pslverr is %b while apb_pready is 0 (pclk cycle %0d)", apb_pslverr, pclk_cycle));
+      end
+    end
+    if (presetn_low_edges >= 2) apb_outputs_armed = 1'b1;
+    presetn_low_edges = presetn === 1'b0 ? presetn_low_edges + 1 : 0;
+
     if (apb_checks_armed) begin
       if (apb_in_reset && apb_pready) fail("apb_pready is 1 while the APB interface is in reset");
       if (!(apb_psel && apb_penable && apb_pready && !apb_pwrite) && apb_prdata != 32'h0) begin
@@ -517,6 +535,7 @@ module rata_wge_tb;
                             output logic [31:0] read_data, output bit slave_error, output bit completed);
     int waited;
     int bin;
+    int low_edges;
     read_data = '0;
     slave_error = 1'b0;
     completed = 1'b0;
@@ -543,6 +562,7 @@ module rata_wge_tb;
       @(negedge pclk);
       apb_penable = 1'b1;
       waited = 0;
+      low_edges = 0;
       forever begin
         @(posedge pclk);
         if (apb_pready) begin
@@ -551,7 +571,11 @@ module rata_wge_tb;
           completed = 1'b1;
           break;
         end
-        if (!presetn) break;
+
+        // Hold the transfer until the interface is in reset, because an answer at the first edge that samples
+        // presetn low still completes
+        low_edges = presetn ? 0 : low_edges + 1;
+        if (low_edges == 2) break;
         waited++;
         if (waited == APB_TIMEOUT) begin
           fail($sformatf("APB %s of %s never completed", choose(write, "write", "read"), register_name(address)));
@@ -916,6 +940,49 @@ module rata_wge_tb;
       fail($sformatf("the padded pack's rate is over %0d cycles per block", STREAM_BOUND));
 
     check_counters(packs, blocks_of(first, packs), errors_of(first, packs));
+    run_padding_runs(packs, blocks_of(first, packs), errors_of(first, packs));
+  endtask
+
+  // Rate of the second and third packs of a stream, from the first drain beat of its first pack to that of its third
+  task automatic check_stream_rate(input string name, input int first_pack, input int first_tile);
+    int blocks;
+    int beats;
+    longint cycles;
+
+    blocks = blocks_of(first_pack + 1, 2);
+    beats = beats_of(first_pack + 1, 2);
+    cycles = tile_first_cycle[first_tile + 2] - tile_first_cycle[first_tile];
+    note($sformatf("%s: first drain beats at cycles %0d and %0d, %0d blocks from %0d raw beats between them", name,
+                   tile_first_cycle[first_tile], tile_first_cycle[first_tile + 2], blocks, beats));
+    $display("FIGURE cycles_per_block_%s %0d", name, cycles / blocks);
+
+    // The block rate holds only while a block's raw beats fit in its 4,096/d cycles at the compactor's two cycles a beat
+    if (2 * beats > 4096 / `WGE_DEPTH * blocks) begin
+      fail($sformatf("%s: %0d raw beats a block need over 4,096/d cycles at two cycles each, so the stream cannot test the rate",
+                     name, beats / blocks));
+    end else if (cycles > STREAM_BOUND * blocks) begin
+      fail($sformatf("%s: %0d cycles per block, over the bound of %0d", name, cycles / blocks, STREAM_BOUND));
+    end
+  endtask
+
+  // Two streams of three back-to-back packs whose kept runs alternate with short padding runs, at 75% and 12.5% padding
+  task automatic run_padding_runs(input int packs_before, input int blocks_before, input logic [3:0] errors_before);
+    int first;
+    int packs;
+    int first_tile;
+
+    load_case("padding_runs", first, packs);
+    if (packs != 6) begin
+      fail($sformatf("case padding_runs has %0d packs, expected two streams of three", packs));
+      return;
+    end
+    apb_check(REG_ID, ID_VALUE);
+    first_tile = tile_queue_count;
+    queue_packs(first, packs);
+    wait_tiles(tile_queue_count, full_rate_bound(first, packs));
+    check_stream_rate("padded75", first, first_tile);
+    check_stream_rate("padded12", first + 3, first_tile + 3);
+    check_counters(packs_before + packs, blocks_before + blocks_of(first, packs), errors_before | errors_of(first, packs));
   endtask
 
   task automatic run_plain(input string name);
@@ -1387,6 +1454,87 @@ module rata_wge_tb;
     run_padding_core_reset(first, packs);
   endtask
 
+  // Wait for a rising edge of pclk that falls in phase bin bin of clk (eighths of a clk cycle)
+  task automatic wait_pclk_phase(input int bin);
+    int found;
+    for (int waited = 0; waited < 100; waited++) begin
+      @(posedge pclk);
+      found = int'($floor(($realtime - clk_rise_time) / clk_period * PHASE_BINS));
+      if (found == bin) return;
+    end
+    fail($sformatf("no pclk edge in phase bin %0d of clk within 100 cycles", bin));
+  endtask
+
+  task automatic wait_apb_out_of_reset();
+    while (apb_in_reset) @(negedge pclk);
+  endtask
+
+  // Cut reads of CTRL with presetn in every pclk cycle around their completion, at each phase of pclk against clk.
+  // A read is answered at the pclk edge after the core's acknowledge is synchronized. When presetn is sampled low at
+  // that edge and the one before, the APB reset takes hold at the edge that registers the answer, and neither PREADY
+  // nor the data may show. The output monitor checks that in every cycle.
+  task automatic sweep_read_cuts();
+    int read_cycles;
+    int offsets;
+    int crossed;
+    int completions;
+    logic [31:0] data;
+    bit slave_error;
+    bit completed;
+    bit cut [0:CUT_OFFSETS-1];
+    bit answered [0:CUT_OFFSETS-1];
+
+    // Time an uncut read
+    apb_check(REG_CTRL, 32'h1);
+    read_cycles = int'((apb_end_time - apb_start_time) / pclk_period + 0.5);
+    offsets = read_cycles + 4 > CUT_OFFSETS ? CUT_OFFSETS : read_cycles + 4;
+    note($sformatf("a CTRL read takes %0d pclk cycles; cutting reads with presetn at %0d offsets in %0d phase bins", read_cycles,
+                   offsets, PHASE_BINS));
+
+    crossed = 0;
+    completions = 0;
+    for (int bin = 0; bin < PHASE_BINS; bin++) begin
+      for (int offset = 0; offset < offsets; offset++) begin
+        // Assert presetn in pclk cycle offset after the edge that starts the read
+        wait_pclk_phase(bin);
+        fork
+          apb_access(1'b0, REG_CTRL, 32'h0, 1'b1, data, slave_error, completed);
+          begin
+            #((offset + fraction(0.1, 0.9)) * pclk_period);
+            move_off_edges();
+            presetn = 1'b0;
+            repeat (3) @(posedge pclk);
+            move_off_edges();
+            presetn = 1'b1;
+          end
+        join
+        if (completed && (slave_error || data !== 32'h1)) begin
+          fail($sformatf("read of CTRL before presetn returned %h with PSLVERR %b", data, slave_error));
+        end
+        answered[offset] = completed;
+        cut[offset] = !completed;
+        completions += completed;
+
+        // Read CTRL again once the interface is out of reset and the core is seen running
+        wait_apb_out_of_reset();
+        wait_core_state_clear();
+        apb_check(REG_CTRL, 32'h1);
+      end
+
+      // Find a cut read next to an answered one, whose reset took hold at the answer's edge
+      for (int offset = 0; offset + 1 < offsets; offset++) begin
+        if (cut[offset] && answered[offset + 1]) begin
+          crossed++;
+          break;
+        end
+      end
+    end
+    note($sformatf("%0d of %0d reads completed before presetn took hold; the sweep crossed the answer in %0d of %0d phase bins",
+                   completions, PHASE_BINS * offsets, crossed, PHASE_BINS));
+    if (crossed < PHASE_BINS) fail($sformatf("the presetn sweep crossed the answer of a read in only %0d of %0d phase bins", crossed,
+                                             PHASE_BINS));
+  endtask
+
   task automatic run_reset_apb();
     int first;
     int packs;
@@ -1492,6 +1640,7 @@ module rata_wge_tb;
     end
     note($sformatf("%0d cut writes of 0 took effect, %0d first accesses refused, %0d started late", taken, refused_first, late));
     if (late > trials / 2) fail("too few accesses in the first cycle after presetn");
+    sweep_read_cuts();
 
     wait_tiles(tile_queue_count, 100000);
     check_counters(4 * packs, 4 * blocks_of(first, packs), errors_of(first, packs));
@@ -1600,6 +1749,8 @@ module rata_wge_tb;
     failures = 0;
     reset_checks_armed = 1'b0;
     apb_checks_armed = 1'b0;
+    apb_outputs_armed = 1'b0;
+    presetn_low_edges = 0;
     ports_open_allowed = 1'b0;
     random_inputs = 1'b0;
     drain_check_enabled = 1'b0;
@@ -1662,8 +1813,8 @@ module rata_wge_tb;
     clk_high_ps = int'(period_ns * 500.0);
     clk_low_ps = int'(period_ns * 1000.0) - clk_high_ps;
     clk_period = (clk_high_ps + clk_low_ps) / 1000.0;
-    // The apb run sets pclk 0.4% slow, so its phase against clk sweeps a full cycle every 25 pclk cycles
-    pclk_period = test_name == "apb" ? 10.043 : 10.0;
+    // The apb and reset_apb runs set pclk 0.4% slow, so its phase against clk sweeps a full cycle every 25 pclk cycles
+    pclk_period = test_name == "apb" || test_name == "reset_apb" ? 10.043 : 10.0;
     pclk_high_ps = int'(pclk_period * 500.0);
     pclk_low_ps = int'(pclk_period * 1000.0) - pclk_high_ps;
     pclk_start_ps = 1000 + int'($urandom_range(8000));
