@@ -25,7 +25,7 @@ partition instances               ``u_part0`` to ``u_part7``
 clocks                            ``clk`` (core, 1.111 ns), ``pclk`` (APB, 10 ns)
 resets                            ``rst_n`` (core), ``presetn`` (APB), active low
 modes                             ``func``, ``shift`` (both clocks at 10 ns)
-lane dot depth                    ``DEPTH`` (d), set by ``WGE_DEPTH`` in ``rtl/wge_config.vh``, 2 as built
+lane dot depth                    ``DEPTH`` (d), set by ``WGE_DEPTH`` in ``rtl/wge_config.vh``, 2
 ================================  ==========================================
 
 Data flow
@@ -58,6 +58,13 @@ Data flow
    to the top on its 128-bit drain link. The drain assembler merges the two
    128-bit side buses into the 256-bit drain port.
 8. The APB registers sit at the top. Core registers are owned by ``clk``.
+
+The compactor merges a feature's survivors at one raw beat in two cycles, the
+residue read and write, so the block rate holds while a block's raw beats fit in
+its 4,096/d cycles at that pace. At d = 4 and 8 the dense-beat queue takes so
+much of the residue SRAM's port that the compactor falls behind that pace once
+padding is merged, and the engine misses the block rate. The top therefore
+accepts d = 2 alone and stops elaboration at any other ``WGE_DEPTH``.
 
 Dense beat order
 ~~~~~~~~~~~~~~~~
@@ -164,8 +171,7 @@ At depth d a block has G = 16/d groups. The partition works on a window of four
 columns, j0 = 4w to 4w+3, and lane k takes column j0+k. In a window it runs the
 two row halves (rows 0 to 3, then 4 to 7), for each half every group g from 0 to
 G-1, and for each group the four rows of the half, one row per cycle. A window
-takes 8G cycles, a block 32 windows, which is 4,096/d cycles (2,048 at d = 2 as
-built, 1,024 at d = 4).
+takes 8G cycles, a block 32 windows, which is 4,096/d cycles (2,048 at d = 2).
 All four lanes use the same X word in a cycle. Each lane forms the group sum of
 its d products, exactly in fixed point, and rounds it once to FP32.
 
@@ -217,7 +223,7 @@ are idle, and the group 0 cycles of the next pack's first block, which read
 nothing. A lane of the next pack waits at the start of window w until columns
 4w to 4w+3 of the previous pack have been read into the drain buffer. This is
 the bank-conflict arbitration. It stalls accumulation only under drain
-back-pressure, or at d = 8, where the drain needs twice the port's rate.
+back-pressure.
 
 Clocks, resets and test
 -----------------------

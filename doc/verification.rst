@@ -93,8 +93,7 @@ padded pack of ``padded``. The testbench also prints
 one and two blocks, in which each pack pays the X burst of its first chunk.
 
 At d = 2 a block takes 2,048 cycles by construction. The specification's bound
-allows 1,100/1,024 of that for conflict stalls, which is 2,200 cycles per block
-as built (1,100 at d = 4, where a block takes 1,024 cycles).
+allows 1,100/1,024 of that for conflict stalls, which is 2,200 cycles per block.
 
 Partition testbench
 -------------------

@@ -1,4 +1,4 @@
 // Engine configuration
 
-// Lane dot depth: 2, 4 or 8 tokens per group
+// Lane dot depth in tokens per group; the top accepts 2 alone
 `define WGE_DEPTH 2

@@ -61,6 +61,16 @@ module rata_wge #(
   wire rst = ~core_rst_n;
   wire prst = ~apb_rst_n;
 
+  // Depth 2 is the only depth offered: at depths 4 and 8 the compactor is too slow to
+  // hold requirement 4's block rate once padding is merged. The $error says so; the
+  // module that does not exist also stops tools that take $error as a warning.
+  generate
+    if (DEPTH != 2) begin : g_depth_refused
+      $error("rata_wge: WGE_DEPTH must be 2, the only depth offered");
+      wge_depth_not_offered u_refused ();
+    end
+  endgenerate
+
   // Partition reset, one register on the way out
   reg part_rst_n;
 
