@@ -111,3 +111,11 @@ fails = "bench"
 patch = "tests/cases/faults/core_regs_enable_reset.patch"
 command = "scripts/xcheck.sh"
 says = "xcheck: FAILED"
+
+[[fault]]
+patch = "tests/cases/faults/padding_counts_tokens.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/apb_prdata_ungated.patch"
+fails = "bench"
