@@ -27,10 +27,13 @@ Testbench runs
 --------------
 
 You select a run with a plusarg. The testbench drives ``clk`` at the period it
-is given and ``pclk`` at 10 ns with a phase that differs from run to run. Every
-run checks each drain beat and ``drn_last`` against the model, checks that no
-port transfers while the core is in reset, and has a watchdog. It ends with
-``BENCH PASS`` or reports ``BENCH FAIL``.
+is given and ``pclk`` at 10 ns (10.043 ns in ``apb`` and ``reset_apb``, so that
+its phase against ``clk`` sweeps) with a phase that differs from run to run.
+Every run checks each drain beat and ``drn_last`` against the model, checks
+that no port transfers while the core is in reset, and has a watchdog. From the
+first APB reset on, it checks in every ``pclk`` cycle that ``apb_prdata`` and
+``apb_pslverr`` are 0 while ``apb_pready`` is 0. It ends with ``BENCH PASS``
+or reports ``BENCH FAIL``.
 
 =====================  ==========================================================
 run                    what it exercises
@@ -39,7 +42,12 @@ run                    what it exercises
                        ingress at full rate, drain always ready; prints
                        ``FIGURE cycles_per_block``; also the peak-power run
 ``padded``             padding, short final blocks, the 15/16/9 pack, early
-                       padding; prints ``FIGURE cycles_per_block_padded``
+                       padding; prints ``FIGURE cycles_per_block_padded``;
+                       then two streams of three packs of 8, 10 and 10 blocks
+                       with 75% and 12.5% padding in runs between kept runs
+                       (case ``padding_runs``), each held to 4,400/d cycles a
+                       block; prints ``cycles_per_block_padded75`` and
+                       ``cycles_per_block_padded12``
 ``special``            NaN, infinities, zeros, subnormals and the largest values
 ``backpressure``       random gaps on every input stream and random drain
                        back-pressure with long stalls
@@ -48,7 +56,11 @@ run                    what it exercises
 ``desc_errors``        every descriptor error rule, pack by pack
 ``apb``                every register, unmapped offsets, enable mid-pack, phases
 ``reset_core``         ``rst_n`` alone in mid-traffic with an APB access waiting
-``reset_apb``          ``presetn`` alone in mid-traffic and mid-access
+``reset_apb``          ``presetn`` alone in mid-traffic and mid-access; then
+                       ``presetn`` swept across the answer of a ``CTRL`` read,
+                       at 10 offsets of one ``pclk`` cycle in each of 8 phase
+                       bins against ``clk``, with ``CTRL`` read back after
+                       each reset
 ``reset_both``         both resets from random start states
 ``stall_sweep``        the engine stalled at every beat position: a pack with
                        the ingress paced to one beat in 21 cycles, then eight
@@ -91,6 +103,15 @@ measured on the ``workload`` pack and ``cycles_per_block_padded`` on the long
 padded pack of ``padded``. The testbench also prints
 ``cycles_per_block_short``, the spacing of the drains of back-to-back packs of
 one and two blocks, in which each pack pays the X burst of its first chunk.
+Each stream of ``padding_runs`` is measured from the first drain beat of its
+first pack to that of its third and divided by the blocks of the second and
+third, and the run fails if a stream's raw beats would not fit in the block
+time at two cycles a beat, since the stream could then not test the rate.
+
+The top accepts depth 2 alone. ``scripts/test_depth_refused.py`` (in CI)
+elaborates the top with Verilator and Yosys at ``WGE_DEPTH`` 2, 4 and 8, with
+empty models of the memories, and requires 4 and 8 to stop with the top's
+message.
 
 At d = 2 a block takes 2,048 cycles by construction. The specification's bound
 allows 1,100/1,024 of that for conflict stalls, which is 2,200 cycles per block.
@@ -412,6 +433,13 @@ check, not as a failed item, so it is not listed.
 Known weaknesses
 ----------------
 
+Small packs with much padding can exceed the block-rate bound. With 75%
+padding in kept runs of 1 to 3 tokens, streams of packs of two and three
+blocks read 2,138 to 2,203 cycles a block, and one of twelve went over 2,200
+(run ``padded_rate_1``), because each pack pays its first chunk's X beats and
+the residues' flush at the compactor's pace. The committed streams use packs
+of 8 to 10 blocks and read 2,135.
+
 The mutant draws of both levels pass their bars. The partition's draw, with
 both testbenches, catches 29 of 30 and 19 of 20 in control logic, and 28 of
 30 and 18 of 20 by the top's testbench alone, which is what counts at a
@@ -550,19 +578,15 @@ through the partition's timing view; the top's ECO now holds the
 partitions' inputs to 250 ps. Every stage's
 stamp in the build folder matches the committed files.
 
-ECO 1
------
+Padding count
+-------------
 
-ECO 1's checks of ``PADDING`` live in the testbench patch
-(``eco/03-testbench.patch``) and run in every plusarg run of the patched
-copy: after the drained packs, between reads during traffic, after core
-resets and in the register-crossing runs. Sign-off's fault entry
+The checks of ``PADDING`` are in ``tb/rata_wge_tb_padding.svh`` and run in
+every plusarg run: after the drained packs, between reads during traffic,
+after core resets and in the register-crossing runs. Sign-off's fault entry
 ``eco1_padding_counts_tokens`` (the count taking N instead of N - T) is
 caught by the bench. These points are open:
 
-* The ECO's layout fails sign-off's ``routing`` and ``drc`` checks on about
-  240 corner-spacing and spacing faults round its cells (run
-  ``rata_wge_eco1_1``), which stand in ``signoff/pending``.
 * The upper bound of the mid-traffic window check (packs whose last
   descriptor was accepted) has not been seen failing on its own.
 * The wrap of ``PADDING`` at 2\ :sup:`32` is tested in the model only.
