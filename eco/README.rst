@@ -1,6 +1,14 @@
 ECO 1
 =====
 
+The patches and stages below run at commit ``87a0c1a``, on release 1.0's
+sources, where ``make eco1-views`` and ``signoff run
+signoff/rata_wge_eco1.toml`` build and judge them. Release 1.1 is now a new
+layout of the top from the tree, whose RTL, model, testbench and cases hold
+these patches, so they stay outside the build and CI and no longer apply to
+the tree. The ECO's layout failed sign-off's ``routing`` and ``drc`` checks
+(run ``rata_wge_eco1_1``).
+
 ECO 1 turns release 1.0 of ``rata_wge`` into release 1.1. It adds one
 read-only register in the core clock domain, ``PADDING`` at offset 0x24, which
 counts the padding tokens that the engine has dropped since the core reset, and

@@ -33,6 +33,8 @@ rata_wge_eco1,timed_endpoints,23290
 rata_wge_eco1,wire_length_um,531984
 wge_part,bench_cycles_per_block,2054
 wge_part,bench_cycles_per_block_padded,2056
+wge_part,bench_cycles_per_block_padded12,2059
+wge_part,bench_cycles_per_block_padded75,2135
 wge_part,bench_cycles_per_block_short,2068
 wge_part,cell_area_um2,4090.26
 wge_part,core_area_um2,10983.8
