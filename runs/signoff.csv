@@ -1,20 +1,22 @@
 name,figure,value
 rata_wge,bench_cycles_per_block,2054
 rata_wge,bench_cycles_per_block_padded,2056
+rata_wge,bench_cycles_per_block_padded12,2059
+rata_wge,bench_cycles_per_block_padded75,2135
 rata_wge,bench_cycles_per_block_short,2068
-rata_wge,cell_area_um2,4860
+rata_wge,cell_area_um2,4947.49
 rata_wge,core_area_um2,154588
 rata_wge,die_area_um2,156396
 rata_wge,excepted_endpoints,314
 rata_wge,exceptions,16
-rata_wge,hold_slack_ns,0.010021
+rata_wge,hold_slack_ns,0.00875
 rata_wge,max_delays_ns,11.111
 rata_wge,period_ns,1.111
-rata_wge,power_mw,427.616
-rata_wge,setup_slack_ns,0.007659
-rata_wge,synth_cells,21854
-rata_wge,timed_endpoints,23104
-rata_wge,wire_length_um,519706
+rata_wge,power_mw,427.678
+rata_wge,setup_slack_ns,0.013162
+rata_wge,synth_cells,22566
+rata_wge,timed_endpoints,23288
+rata_wge,wire_length_um,520808
 rata_wge_eco1,bench_cycles_per_block,2054
 rata_wge_eco1,bench_cycles_per_block_padded,2056
 rata_wge_eco1,bench_cycles_per_block_short,2068
