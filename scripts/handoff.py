@@ -197,8 +197,11 @@ def pending_rows(root, level):
         return [line.rstrip() for line in source if line.split(":", 1)[0].strip() == level]
 
 
-def write_release(collection, commit, reports, stale, signoff):
-    """release.txt and the manifest's first row, naming the release, the commit and each level's verdict."""
+def write_release(collection, commit, reports, stale, signoff, failed=()):
+    """release.txt and the manifest's first row: the release, the commit, each level's verdict, failed rows.
+
+    failed holds the other rows of the set that are not ok, such as an own check that failed.
+    """
     lines = [f"Rata-WGE release {RELEASE}", "", f"commit {commit}", ""]
     signed = True
     for level in LEVELS:
@@ -211,20 +214,25 @@ def write_release(collection, commit, reports, stale, signoff):
         lines.append(f"{level}: NOT SIGNED OFF, SIGNOFF {verdict} ({source})")
         if stale[level]:
             lines.append(f"  the report is not current: {stale[level]}")
-        for name, status, failed in open_items(reports[level]):
+        for name, status, items in open_items(reports[level]):
             lines.append(f"  open: {name} ({status})")
-            lines += [f"    {item}" for item in failed]
+            lines += [f"    {item}" for item in items]
         rows = pending_rows(collection.root, level)
         if rows:
             lines.append("  signoff/pending:")
             lines += [f"    {row}" for row in rows]
+    if failed:
+        signed = False
+        lines += ["", "Files of the set that are not ok:"]
+        lines += [f"  {row['status']} {row['file']}: {row['note']}" for row in failed]
     lines += ["", f"Release {RELEASE} is signed off." if signed else
-              f"Release {RELEASE} is NOT signed off: the levels above that are not signed off have open items."]
+              f"Release {RELEASE} is NOT signed off: see the open items and the files above."]
     with open(os.path.join(collection.out, "release.txt"), "w") as sink:
         sink.write("\n".join(lines) + "\n")
-    collection.add("release.txt", f"release {RELEASE}: commit and the verdict of each level's sign-off", "both",
-                   source="sign-off's reports", status="ok" if signed else "OPEN",
+    collection.add("release.txt", f"release {RELEASE}: commit, each level's verdict and the files not ok", "both",
+                   source="sign-off's reports and the set's rows", status="ok" if signed else "OPEN",
                    note="signed off" if signed else "not signed off")
+    collection.rows.insert(0, collection.rows.pop())
     return signed
 
 
@@ -266,9 +274,7 @@ def main():
         found[level], stale[level] = check_signoff(root, os.path.join(signoff[level], "report.json"))
         reports[level] = found[level] or {}
 
-    # Name the release and each level's verdict
-    # Rows that rest on a sign-off that is not PASS are marked OPEN once the set is collected.
-    write_release(collection, commit, reports, stale, signoff)
+    # Rows that rest on a sign-off that is not PASS are marked OPEN once the set is collected
     opened = [level for level in LEVELS if reports[level].get("verdict") == "OPEN" and not stale[level]]
 
     for level in LEVELS:
@@ -650,8 +656,10 @@ def main():
         collection.add("power/rata_wge_power.txt", "power check of the peak run", "rata_wge", status="MISSING",
                        note="sign-off's report has no power check")
 
-    # Mark the rows that rest on an open sign-off
+    # Mark the rows that rest on an open sign-off, and name the release with what is not ok
     mark_open(collection.rows, opened)
+    write_release(collection, commit, reports, stale, signoff,
+                  [row for row in collection.rows if row["status"] not in ("ok", "OPEN")])
 
     # List the checks' own logs and reports
     listed = {row["file"] for row in collection.rows}

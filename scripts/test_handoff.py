@@ -248,6 +248,22 @@ def test_release_of_a_stale_pass_is_not_signed_off(tmp_path):
     assert collection.rows[0]["status"] == "OPEN"
 
 
+def test_release_with_a_failed_file_is_not_signed_off(tmp_path):
+    collection = collection_for(tmp_path)
+    collection.add("timing/flat_timing.log", "flat timing check", "flat", status="FAILED",
+                   note="the flat timing check did not pass")
+    reports = {level: {"verdict": "PASS", "checks": {}} for level in handoff.LEVELS}
+    failed = [row for row in collection.rows if row["status"] != "ok"]
+    signed = handoff.write_release(collection, "0123abc", reports, {level: None for level in handoff.LEVELS},
+                                   {level: str(tmp_path / level) for level in handoff.LEVELS}, failed)
+    text = (tmp_path / "set" / "release.txt").read_text()
+    assert not signed and "wge_part: signed off, SIGNOFF PASS" in text
+    assert "FAILED timing/flat_timing.log: the flat timing check did not pass" in text
+    assert "is NOT signed off" in text
+    assert [row["file"] for row in collection.rows] == ["release.txt", "timing/flat_timing.log"]
+    assert collection.rows[0]["status"] == "OPEN"
+
+
 def test_release_of_two_passes_is_signed_off(tmp_path):
     collection = collection_for(tmp_path)
     reports = {level: {"verdict": "PASS", "checks": {}} for level in handoff.LEVELS}
