@@ -74,9 +74,10 @@ fails when any row is not ``ok``. A set is collected from a sign-off that reads
 SIGNOFF OPEN, but it is not signed off. ``release.txt`` then says so and lists
 every check of that level that did not pass, with its failed items and the
 level's rows of ``signoff/pending``, and every row that rests on that sign-off
-(the level's own files and those of both levels) reads ``OPEN``. A sign-off
-that reads SIGNOFF FAIL or that does not match the present files leaves its
-rows ``STALE``. A commit that ends in ``-dirty`` was collected from a checkout
+(the level's own files and those of both levels) reads ``OPEN``. A report that
+reads SIGNOFF FAIL, or that does not match the present files, reads ``STALE``
+with the rows copied from it, and ``release.txt`` says that the level is not
+signed off. A commit that ends in ``-dirty`` was collected from a checkout
 with uncommitted changes. Accept a set only when every row reads ``ok`` and the
 commit is clean.
 
@@ -466,48 +467,51 @@ to be built again.
 Results
 -------
 
-These are the figures of the layouts in the set, at the corners above,
-each with the run record in ``runs/`` that made it. Figures marked
-"estimate" rest on the typical-only memory views. Each slack is the worst
-over all paths, those through the memories included, so it can also change
-once the memories are timed with real views. Release 1.0 (run
-``release_1_0``), built from a fresh clone, gave every figure of this
-table again, from the same final DEF, netlists and views.
+These are the figures of the layouts in the set (release 1.1, built at
+commit ``2f62c9c``), at the corners above, each with the run record in
+``runs/`` that made it. Figures marked "estimate" rest on the typical-only
+memory views. Each slack is the worst over all paths, those through the
+memories included, so it can also change once the memories are timed with
+real views. Rows marked "release 1.0" were measured on release 1.0's top
+and not again.
 
 =====================================  =========================================  ===========================
 figure                                 value                                      run
 =====================================  =========================================  ===========================
 die of ``rata_wge``                    559.656 x 279.450 um                       ``rata_wge_place_2``
 die of ``wge_part``                    130.464 x 87.480 um                        ``wge_part_route_2``
-top setup, ``func``, SS                +7.7 ps                                    ``rata_wge_signoff_4``
-top hold, FF                           +10.0 ps, ``func`` and ``shift``           ``rata_wge_signoff_4``
+top setup, ``func``, SS                +13.2 ps                                   ``rata_wge_signoff_6``
+top hold, FF                           +10.0 ps ``func``, +8.8 ps ``shift``       ``rata_wge_signoff_6``
 top hold out of the partitions, SS     +20.7 ps through the late views, +8.4 ps   ``rata_wge_hold_eco_2``
-                                       with the early copies
-flat timing across both levels         setup +7.7 ps (``func``, SS), hold         ``own_checks_2``
-                                       +6.3 ps at SS and +3.6 ps at FF in both
-                                       modes, the latter inside a partition.
-                                       No register pin untimed, no pin over
-                                       the slew limit.
-flat timing, ``shift`` setup           +3,448.9 ps at SS, +3,668.9 ps at FF       ``own_checks_2``
-partition setup, SS                    +23.2 ps (estimate)                        ``wge_part_signoff_7``
-partition hold, FF                     +5.6 ps (estimate)                         ``wge_part_signoff_7``
-worst slew at the top                  263.3 ps against 320 ps                    ``rata_wge_signoff_4``
+                                       with the early copies (release 1.0)
+flat timing across both levels         setup +13.2 ps (``func``, SS); hold        ``own_checks_3``
+                                       -1.5 ps at SS (a partition's drain
+                                       register into the top) and +0.6 ps at
+                                       FF; 2 pins over the slew limit
+                                       (``test_mode`` at ``u_part2`` and
+                                       ``u_part6``, 354.7 ps); no register pin
+                                       untimed. Missed, open in
+                                       ``signoff/pending``.
+flat timing, ``shift`` setup           +3,451.0 ps at SS, +3,675.5 ps at FF       ``own_checks_3``
+partition setup, SS                    +23.2 ps (estimate)                        ``wge_part_signoff_9``
+partition hold, FF                     +5.6 ps (estimate)                         ``wge_part_signoff_9``
+worst slew at the top                  244.5 ps against 320 ps                    ``rata_wge_signoff_6``
 early copies, largest table shift      top 279.0 ps (SS), 211.6 ps (TT),          ``rata_wge_route_8``
                                        176.2 ps (FF), partition 14.0, 9.8 and
-                                       7.0 ps
-``drn_valid`` at SS and 4 fF           912 ps late, 654 ps early                  ``rata_wge_route_8``
-peak power, TT                         427.6 mW for the engine, of which          ``rata_wge_signoff_4``
-                                       51.57 mW for each partition (estimate)
-IR drop at the top, at peak            1.872% VDD, 1.870% VSS, limit 2.1%         ``rata_wge_signoff_4``
+                                       7.0 ps (release 1.0)
+``drn_valid`` at SS and 4 fF           912 ps late, 654 ps early (release 1.0)    ``rata_wge_route_8``
+peak power, TT                         427.7 mW for the engine, of which          ``rata_wge_signoff_6``
+                                       51.56 mW for each partition (estimate)
+IR drop at the top, at peak            1.872% VDD, 1.869% VSS, limit 2.1%         ``rata_wge_signoff_6``
                                        (estimate)
-IR drop in the partition, at peak      0.259% VDD, 0.241% VSS, limit 0.3%         ``wge_part_signoff_7``
+IR drop in the partition, at peak      0.259% VDD, 0.241% VSS, limit 0.3%         ``wge_part_signoff_9``
                                        (estimate)
-combined IR drop at 1.25 times peak    2.664% VDD (18.64 mV, ``u_part6``),        ``own_checks_2``
-                                       2.639% VSS (18.47 mV, ``u_part5``),
+combined IR drop at 1.25 times peak    2.664% VDD (18.65 mV, ``u_part6``),        ``own_checks_3``
+                                       2.638% VSS (18.47 mV, ``u_part5``),
                                        limit 3% (estimate)
-scan chains 2p                         2,129 flip-flops, inverted                 ``own_checks_2``
-scan chains 2p+1                       2,130 flip-flops, not inverted             ``own_checks_2``
-scan chain 16                          4,907 flip-flops, inverted, so a load      ``own_checks_2``
-                                       takes 4,907 shift cycles
-scan chain 17                          44 flip-flops, not inverted                ``own_checks_2``
+scan chains 2p                         2,129 flip-flops, inverted                 ``own_checks_3``
+scan chains 2p+1                       2,130 flip-flops, not inverted             ``own_checks_3``
+scan chain 16                          4,953 flip-flops, inverted, so a load      ``own_checks_3``
+                                       takes 4,953 shift cycles
+scan chain 17                          44 flip-flops, not inverted                ``own_checks_3``
 =====================================  =========================================  ===========================

@@ -10,8 +10,8 @@ a testbench from. The arithmetic is specified in the section "Arithmetic" below,
 and the reference model in ``model/`` computes it bit for bit.
 
 This document describes release 1.1. Release 1.0 lacks the register
-``PADDING``, and its ``ID`` reads version 0x01. Everything else in this
-document applies to both releases.
+``PADDING`` and its ``ID`` reads version 0x01. Its release notes list what else
+differs.
 
 Terms
 -----
@@ -24,10 +24,13 @@ pack          up to 4,096 tokens, described by up to 64 segments
 segment       a run of tokens that is either kept or padding
 chunk         16 consecutive tokens of a pack as they arrive (raw)
 block         16 kept tokens, after padding is dropped (dense)
-d             lane dot depth, the parameter ``DEPTH`` (2, 4 or 8; 2 as built)
+d             lane dot depth, the parameter ``DEPTH`` (2)
 group         d consecutive tokens of a block, summed in one step
 tile          the 64 x 128 FP32 result of one pack
 ============  ==============================================================
+
+Depth 2 is the only depth offered. The top stops elaboration with an error at
+any other value of ``WGE_DEPTH`` (``rtl/wge_config.vh``).
 
 Ports
 -----
@@ -130,6 +133,9 @@ number of segments taken so far.
    and the pack ends after this segment. The descriptors that follow belong to
    the next pack.
 
+Each ``ERROR`` bit is set at the first rising edge of ``clk`` after the one at
+which the descriptor that causes it is accepted.
+
 A pack can end with N = 0, for example a single descriptor of length 0 with
 ``last`` set. Such a pack has no raw beats and is treated as a pack with no
 kept token (see "Packs without kept tokens").
@@ -159,7 +165,7 @@ The beats of a pack come in this fixed order, 192K beats in all.
 The next pack's beats may follow immediately. ``ing_ready`` is 0 until the
 pack's descriptors (through its last one) are in the table, and it can drop
 for a few cycles at any beat while the residue memory or the dense-beat queue
-is busy.
+is busy, at the pace given in "Throughput".
 
 Compaction
 ~~~~~~~~~~
@@ -193,6 +199,27 @@ partition 7 and 0 on every other beat. Tiles drain in pack order.
 time. The engine then stops at the first point where it would overwrite an
 entry of the undrained tile, and the ingress fills and stops in turn. Nothing is
 lost.
+
+Throughput
+----------
+
+At depth d the engine takes one dense block every 4,096/d cycles of ``clk``,
+2,048 at d = 2. Conflict stalls can add up to 1,100/1,024 of that, so a block
+takes at most 4,400/d cycles (2,200).
+
+While a feature holds a residue, the compactor merges one raw beat every two
+cycles. A block needs 192 / (1 - p) raw beats at a padding share p, so the
+block rate holds while those beats fit in the block time at that pace, which
+at d = 2 is up to about 80% padding. The testbench holds packs of 8 to 10
+blocks with 75% padding to the bound (2,135 cycles a block in run
+``rata_wge_signoff_6``).
+
+Each pack also adds the X beats of its first chunk and the pipeline fill, and
+a tile drains at up to one beat a cycle, so a pack takes at least 1,024
+cycles. Back-to-back packs of one and two blocks take 2,068 cycles a block in
+the same run. Small packs with much padding pay that overhead at the
+compactor's pace: packs of two and three blocks with 75% padding took 2,138 to
+2,203 cycles a block (run ``padded_rate_1``).
 
 Arithmetic
 ----------
@@ -255,7 +282,7 @@ offset   name            access  reset      fields
 0x00     ``ID``          RO      see below  31:16 0x5747, 15:8 version, 7:0 d
 0x04     ``CORE_STATE``  RO      1          0 ``in_reset``: the core is in reset, as seen from the APB side
 0x10     ``CTRL``        RW      0          0 ``enable``: open the descriptor and ingress ports
-0x14     ``STATUS``      RO      0          0 ``busy``: a pack is in the engine or its tile is not fully drained
+0x14     ``STATUS``      RO      0          0 ``busy``: 1 from the acceptance of a pack's first descriptor until its last raw beat has been accepted and its tile has fully drained
 0x18     ``ERROR``       RW1C    0          0 ``zero_length``, 1 ``start``, 2 ``overflow``, 3 ``count``
 0x1C     ``PACKS``       RO      0          packs whose last drain beat has been accepted, modulo 2\ :sup:`32`
 0x20     ``BLOCKS``      RO      0          blocks sent to the partitions, short and zero blocks included, modulo 2\ :sup:`32`
@@ -272,7 +299,8 @@ unmapped offset.
 * An access to any other offset completes with ``apb_pslverr`` = 1 and has no
   effect.
 * An access to a core-domain register while ``CORE_STATE.in_reset`` is 1
-  completes with ``apb_pslverr`` = 1, returns 0 and has no effect.
+  completes with ``apb_pslverr`` = 1 and has no effect.
+* Every read that completes with ``apb_pslverr`` = 1 returns 0.
 * ``apb_prdata`` is valid in the cycle in which ``apb_pready`` is 1 for a read,
   and 0 in every other cycle.
 
@@ -350,9 +378,10 @@ closed until you set it again. A core reset in the middle of a pack leaves
 sent after the reset are counted from 0.
 
 ``CORE_STATE.in_reset`` follows the core's reset through a two-flip-flop
-synchronizer in the APB domain. It can therefore read 1 for up to three
-``pclk`` cycles after the core has left reset, and a core-register access
-started then completes with ``apb_pslverr``. An access that is waiting for
+synchronizer in the APB domain. It can therefore lag the core's reset by up to
+three ``pclk`` cycles, reading 0 after the core has entered reset and 1 after it
+has left it, and a core-register access started in that time completes with
+``apb_pslverr``. An access that is waiting for
 the core when the core enters reset completes with ``apb_pslverr``. A write
 that the core had already performed is cleared by the reset.
 

@@ -399,7 +399,7 @@ orientation and on nine bad or missing inputs.
 Planted faults
 --------------
 
-Three of these failures are repeated by sign-off's faults check at every
+Five of these failures are repeated by sign-off's faults check at every
 whole run, which plants each fault in a copy of the project and its build
 and requires a test that passes on a clean copy to fail on it. The faults
 are in ``tests/cases/faults/``, listed as ``[[fault]]`` entries:
@@ -411,16 +411,19 @@ fault                        planted                                      must f
                              count held at 1                              broadcast's assertion)
 ``core_regs_enable_reset``   the core registers' enable no longer         ``scripts/xcheck.sh``
                              cleared by the reset
+``padding_counts_tokens``    the padding count adding the pack length N   the top's bench
+                             in place of N - T
+``apb_prdata_ungated``       ``apb_prdata`` wired straight from the       the top's bench (the APB
+                             bridge, without the APB reset gate           output monitor)
 ``gate_adder_xor``           the first ``XNOR2`` of lane 0's FP32 adder   ``scripts/part_gate_bench.sh``
                              in the partition's final netlist made an
                              ``XOR2``
 ===========================  ===========================================  =========================
 
-The first two are in ``signoff/rata_wge.toml`` and need only the sources,
-so ``scripts/ci.sh`` runs them with the top's function checks; in run
-``signoff run signoff/rata_wge.toml --only faults`` both were caught (the
-``workload`` run stopped on the assertion, and ``xcheck.sh`` printed
-``xcheck: FAILED``), in 164 s. The third is in ``signoff/wge_part.toml`` and
+The first four are in ``signoff/rata_wge.toml`` and need only the sources,
+so ``scripts/ci.sh`` runs them with the top's function checks; a run of
+``signoff run signoff/rata_wge.toml --only faults`` caught all four in
+167 s. The fifth is in ``signoff/wge_part.toml`` and
 needs the partition's final netlist, so it runs only with a built
 partition: ``signoff run signoff/wge_part.toml --only faults`` caught it
 (``part_gate_bench: FAILED``) in a run of 316 s. A changed last bit of an
@@ -584,7 +587,7 @@ Padding count
 The checks of ``PADDING`` are in ``tb/rata_wge_tb_padding.svh`` and run in
 every plusarg run: after the drained packs, between reads during traffic,
 after core resets and in the register-crossing runs. Sign-off's fault entry
-``eco1_padding_counts_tokens`` (the count taking N instead of N - T) is
+``padding_counts_tokens`` (the count taking N instead of N - T) is
 caught by the bench. These points are open:
 
 * The upper bound of the mid-traffic window check (packs whose last

@@ -52,3 +52,9 @@ release_1_0,sign-off release (extracted),7.7,0,10.0,,0,4860.0
 wge_part_signoff_8,sign-off (extracted),23.2,0,5.6,,0,4090.3
 rata_wge_signoff_5,sign-off (extracted),7.7,0,10.0,,0,4860.0
 rata_wge_eco1_1,sign-off (extracted),6.9,0,9.1,,about 240,4920.5
+wge_part_signoff_9,sign-off (extracted),23.2,0,5.6,,0,4090.3
+rata_wge_signoff_6,clock tree,0.7,0,10.0,,,
+rata_wge_signoff_6,global route,-23.3,-46.5,10.0,0,,
+rata_wge_signoff_6,ECO (extracted),13.2,0,10.0,,,4947.5
+rata_wge_signoff_6,sign-off (extracted),13.2,0,8.8,,0,4947.5
+own_checks_3,flat timing (extracted),13.2,,-1.5,,,
