@@ -209,10 +209,9 @@ takes at most 4,400/d cycles (2,200).
 
 While a feature holds a residue, the compactor merges one raw beat every two
 cycles. A block needs 192 / (1 - p) raw beats at a padding share p, so the
-block rate holds while those beats fit in the block time at that pace, which
-at d = 2 is up to about 80% padding. The testbench holds packs of 8 to 10
-blocks with 75% padding to the bound (2,135 cycles a block in run
-``rata_wge_signoff_6``).
+block rate holds while those beats fit in the block time at that pace, up to
+81% padding at d = 2. It is verified up to 75%: packs of 8 to 10 blocks with
+75% padding take 2,135 cycles a block (run ``rata_wge_signoff_6``).
 
 Each pack also adds the X beats of its first chunk and the pipeline fill, and
 a tile drains at up to one beat a cycle, so a pack takes at least 1,024

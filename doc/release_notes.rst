@@ -1,6 +1,100 @@
 Rata-WGE release notes
 ======================
 
+Release 1.1
+-----------
+
+Release 1.1 is the engine ``rata_wge`` with its eight instances of the
+partition ``wge_part``, built at commit ``2f62c9c`` from an empty build
+folder on 8 threads (``THREADS=8``). The top was laid out anew from release
+1.1's RTL with the committed flow. The partition's RTL and flow are release
+1.0's, and it came out with release 1.0's figures (run
+``wge_part_signoff_9``). Both levels read SIGNOFF PASS, but the project's
+flat timing across both levels misses (run ``own_checks_3``), so release 1.1
+is not signed off.
+
+============================  ====================================================
+change from release 1.0       what you see
+============================  ====================================================
+``PADDING`` (0x24)            padding tokens dropped since the core reset, as the
+                              interface's section "Padding count" gives
+``ID``                        version field 0x02, so ``ID`` reads 0x57470202
+APB reset                     ``apb_prdata`` and ``apb_pslverr`` are 0 from the
+                              first cycle of an APB reset, also when it meets
+                              the answer of a read
+lane dot depth                2 alone; the top stops elaboration at any other
+                              ``WGE_DEPTH``
+hand-off set                  ``release.txt`` with each level's verdict; rows that
+                              rest on a sign-off that reads SIGNOFF OPEN read
+                              ``OPEN``
+============================  ====================================================
+
+The contents are those of release 1.0 below, collected from this build. Its
+figures, at the corners and conditions of release 1.0, are these. Those of
+the partition are release 1.0's.
+
+=======================================  ============================  ======================================
+target                                   required                      release 1.1
+=======================================  ============================  ======================================
+core clock ``clk``, top, setup (SS)      900 MHz (1.111 ns)            +13.2 ps, ``u_broadcast.bc_data[67]``
+                                                                       to ``u_broadcast.bc_data[84]``
+core clock, top, hold (FF)               at least 0                    +10.0 ps ``func``, +8.8 ps ``shift``
+core clock, partition, setup (SS)        900 MHz                       +23.2 ps (estimate)
+core clock, partition, hold (FF)         at least 0                    +5.6 ps (estimate)
+flat timing across both levels           at least 0, no pin over the   missed: setup +13.2 ps; hold -1.5 ps
+                                         slew limit                    (SS) and +0.6 ps (FF); ``test_mode``
+                                                                       354.7 ps at two partitions' inputs
+scan shift, top, setup (SS)              100 MHz (10 ns)               +3,451.0 ps
+worst slew, top and partition            at most 320 ps                244.5 ps and 278.3 ps
+throughput, depth 2                      at most 2,200 cycles a block  2,054 (``workload``), 2,056 (``padded``),
+                                                                       2,068 (short packs), 2,059 and 2,135
+                                                                       (12.5% and 75% padding)
+peak power, TT                           none set                      427.7 mW, of which 51.56 mW in each
+                                                                       partition (estimate)
+IR drop at peak, top                     at most 2.1%                  1.872% VDD, 1.869% VSS (estimate)
+IR drop at peak, partition               at most 0.3%                  0.259% VDD, 0.241% VSS (estimate)
+combined IR drop at 1.25 times peak      at most 3%                    2.664% VDD, 2.638% VSS (estimate)
+SLVT share of cells                      under 32%                     0.17% partition, 0.57% top, 0.22% engine
+placed cells                             about 215,000                 268,992 (8 x 29,480 + 33,152)
+scan chains                              18 at the top, all shifting   18 chains shift on the final netlists
+testbench coverage, lines and branches   at least 90% each             top 99.8% and 99.5%, partition 99.3%
+                                                                       and 99.3%
+mutants caught, all and control logic    at least 85% and 70%          top 29 of 30 and 19 of 20; partition
+                                                                       28 of 30 and 18 of 20 at the release
+                                                                       bars (top testbench alone)
+routing, LVS and DRC                     no violation                  0 at both levels
+sign-off                                 SIGNOFF PASS at both levels   partition 30 passed, top 31 passed
+                                                                       under the release bars
+=======================================  ============================  ======================================
+
+Release 1.0's known limitations below still apply, except the two on
+``apb_prdata`` and on depths 4 and 8, which release 1.1 mends. These are new:
+
+* **Flat timing across both levels misses** (run ``own_checks_3``), so the
+  release is not signed off although both levels read SIGNOFF PASS. Hold is
+  -1.5 ps at SS on the drain link from ``u_part1`` into the top, which
+  sign-off reads as +13.7 ps through the partition's timing view, and
+  ``test_mode`` reaches the input buffers of ``u_part2`` and ``u_part6``
+  with a slew of 354.7 ps against 320 ps. The row stands in
+  ``signoff/pending``.
+* **The timing from the hand-off set alone differs from sign-off's** by
+  0.38 ps in ``shift`` hold at FF (9.130 ps against 8.750 ps, on a path
+  from ``rst_n``), above the collection's tolerance of 0.1 ps, so that row
+  of the set reads ``FAILED`` (run ``handoff_2``). Take sign-off's figure.
+* **Small packs with much padding can miss the block rate.** With 75%
+  padding, streams of packs of two and three blocks took 2,138 to 2,203
+  cycles a block, one of twelve above 2,200 (run ``padded_rate_1``), since
+  each pack pays its first chunk's X beats and the residues' flush at the
+  compactor's pace. Packs of 8 to 10 blocks take 2,135.
+* **Parts of the** ``PADDING`` **checks are open**: the upper bound of the
+  count during traffic has not been seen failing alone, the wrap at
+  2\ :sup:`32` is tested in the model only, and the four-state run does not
+  read the register.
+* **The release was built in the working checkout**, from an empty build
+  folder, not from a fresh clone as release 1.0 was. Every stage's inputs
+  are committed files at ``2f62c9c``, and CI passed in a fresh clone of the
+  same tree.
+
 Release 1.0
 -----------
 
@@ -131,6 +225,17 @@ These stay open in the release. Each is also listed where it is explained.
   on 20,000 random cycles rather than a proof; power activity comes from a
   run without cell delays, so glitch power is left out; nets with a
   non-default rule were checked against the LEF's spacing.
+* **apb_prdata can show read data without apb_pready.** When ``presetn``
+  falls so that the synchronized APB reset asserts at the ``pclk`` edge that
+  answers a core-register read, ``apb_pready`` is 0 in the next cycle but
+  ``apb_prdata`` still carries the value read, for that one cycle, and
+  ``apb_pslverr`` likewise. Release 1.1 holds both at 0 from that cycle.
+* **Depths 4 and 8 miss the block rate once padding is merged.** The
+  parameter ``DEPTH`` is documented as 2, 4 or 8, and the release is built
+  at 2. At 4 and 8 the compactor
+  falls behind one raw beat in two cycles, so packs with padding take more
+  than 4,400/d cycles a block. Release 1.1 offers depth 2 alone, and its
+  top stops elaboration at any other ``WGE_DEPTH``.
 * **The timing views model the** ``func`` **mode only.** Time ``shift``
   with the netlists, the SPEF and the resolved shift constraints.
 * **The final OpenROAD databases do not repeat byte for byte** between

@@ -555,31 +555,28 @@ Gate simulation and the bench's reset runs start from random states. RTL
 assertions are therefore armed only at the end of a reset of at least eight
 cycles.
 
-``scripts/own_checks.sh`` ran as one script on the final databases of run
-``rata_wge_hold_eco_2`` (run ``own_checks_2``). Its combined IR step, which
-reads the top's sign-off report, failed there because the top's last
-sign-off was running at the time, and it and flat timing were run again
-(``OWN_CHECKS_ONLY``) after that sign-off had ended. All nine checks pass.
-The partition's scan shift passes through its 2 chains and the top's
-through all 18. The four-state run passes, the partition testbench passes
-all 20 of its runs on the partition's final netlist, and the partition's
-floorplan check reads 52.2%. The top's layout check passes, and the combined
-IR drop at 1.25 times peak power is within 3% on both rails. The SLVT share
-is 0.17% in the partition, 0.25% at the top and 0.18% over the engine. Flat
-timing reads setup +7.7 ps in ``func`` at the slow corner, the same as
-sign-off through the partition's views, and hold +6.3 ps at the slow corner
-and +3.6 ps at the fast one in both modes. The fast corner's worst is now
-inside a partition, where the partition's own sign-off reads +5.6 ps. There
-is no untimed register pin and no pin over the slew limit. Before its
-``shift`` sessions held the scan flip-flops' ``SE`` pins in place of the
-``scan_en`` port, they had left 14,576 scan inputs behind clock gates
-untimed; the earlier runs' flat ``shift`` figures lack those registers. On
-run ``rata_wge_route_6``'s first ECO database flat timing had found one pin
-over the slew limit: 332.1 ps at the partition's hold buffer behind
-``u_part6``'s ``dr_pull``, which sign-off's electrical check cannot see
-through the partition's timing view; the top's ECO now holds the
-partitions' inputs to 250 ps. Every stage's
-stamp in the build folder matches the committed files.
+``scripts/own_checks.sh`` ran on release 1.1's final databases (run
+``own_checks_3``), in two parts so that the checks that read sign-off's
+results followed the top's sign-off. Eight of the nine checks pass. The
+partition's scan shift passes through its 2 chains and the top's through all
+18. The four-state run passes, the partition testbench passes all 20 of its
+runs on the partition's final netlist, and the partition's floorplan check
+reads 52.2%. The top's layout check passes, and the combined IR drop at 1.25
+times peak power is within 3% on both rails. The SLVT share is 0.17% in the
+partition, 0.57% at the top and 0.22% over the engine. Flat timing misses.
+It reads setup +13.2 ps in ``func`` at the slow corner, the same as
+sign-off, but hold -1.5 ps at the slow corner on the drain link out of
+``u_part1``, where sign-off reads +13.7 ps through the partition's view, and
+two pins over the slew limit, ``test_mode`` at the input buffers of
+``u_part2`` and ``u_part6`` (354.7 ps against 320 ps). The top's ECO holds
+hold to +10 ps against the views and the partitions' inputs to 250 ps only
+where a faster flavour exists, which left both. There is no untimed
+register pin. Every stage's stamp in the build folder matches the committed
+files.
+
+The timing from the hand-off set alone (``scripts/handoff_timing.py``)
+matched sign-off within 0.1 ps in eleven of twelve checks, and read 0.38 ps
+more ``shift`` hold at FF (run ``handoff_2``), whose cause is not known.
 
 Padding count
 -------------

@@ -86,3 +86,20 @@ synchronizer in ``shift`` at FF. The faults check caught all four planted
 faults, among them the ungated ``apb_prdata`` and the padding count of N.
 The survivors of the mutant draw are release 1.0's (15 and 97), which the
 verification document explains.
+
+Release bars and CI
+-------------------
+
+``signoff run --release`` ran on both levels with their own ``--out`` under
+``build/signoff_release/``, on the same databases, each with ``-j 4``: the
+partition from 21:20 to 21:46 and the top from 21:21 to 22:33, beside the own checks
+and CI::
+
+    SIGNOFF PASS wge_part: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS rata_wge: 31 passed; not applicable: frozen, antenna, rebuilt
+
+The top's record check compared 20 figures with those that the run above
+wrote, all within its 2%, and the top's drc took 4,350 s at 4 threads.
+``.ci/run`` passed in fresh clones with an empty HOME and only the system
+folders on PATH, 14 of 14 at ``81f375f`` (the tree of ``2f62c9c``) and 14 of
+14 at ``ee00ce3`` (about 17 minutes on 6 threads).

@@ -8,90 +8,88 @@ feature-major, 16 tokens per beat. Padding tokens are dropped and the survivors
 compacted into dense 16-token blocks, which eight hardened partitions
 (`wge_part`, 8 rows each) accumulate with exact group sums and IEEE FP32
 additions. The engine is built in ASAP7 at 900 MHz as a shared top (`rata_wge`)
-and eight instances of the partition, 268,178 placed cells and 50 memory macros.
+and eight instances of the partition, 268,992 placed cells and 50 memory macros.
 
-![The top after routing](runs/rata_wge_route_8.png)
+![The top of release 1.1 after routing](runs/rata_wge_release_1_1.png)
 
-*The top `rata_wge` after detailed routing: partitions grey, SRAMs blue, the
-top's cells red in the north strip, the channels and the spine
-(`runs/rata_wge_route_8.rst`; the hold ECO of `runs/rata_wge_hold_eco_2.rst`
-changed only cell flavours).*
+*The top `rata_wge` of release 1.1 after detailed routing and its timing
+ECO: partitions grey, SRAMs blue, the top's cells red in the north strip,
+the channels and the spine (`runs/rata_wge_signoff_6.rst`).*
 
 Status
 ------
 
-Both levels are built from the frozen RTL to GDS with the committed flow,
-and sign-off judges them against the locked limits. The partition reads
-SIGNOFF PASS (`runs/wge_part_signoff_7.rst`) and the top reads SIGNOFF PASS
-(`runs/rata_wge_signoff_4.rst`), both modes, every corner. The project's own
-checks pass on the same databases (`runs/own_checks_2.rst`).
+Release 1.1 is not signed off. Both levels were built from the committed RTL
+to GDS with the committed flow, starting from an empty build folder, and
+sign-off judges them against the locked limits. The partition reads SIGNOFF
+PASS (`runs/wge_part_signoff_9.rst`) and the top reads SIGNOFF PASS
+(`runs/rata_wge_signoff_6.rst`), both modes, every corner. The project's own
+flat timing across both levels misses on the same databases
+(`runs/own_checks_3.rst`): hold -1.5 ps at SS on a path from a partition's
+drain register into the top, which sign-off reads as +13.7 ps through the
+partition's timing view, and a slew of 354.7 ps against 320 ps on
+`test_mode` at the input buffers of `u_part2` and `u_part6`. The miss
+stands in `signoff/pending`. A timing ECO of the routed top that holds the
+paths out of the partitions to flat timing's hold figure and gives
+`test_mode` a stronger driver to each partition would close it, and was not
+made in this build.
 
-Each figure names the record in `runs/` that made it and the commit it was
-made at. Setup is at the slow corner (SS, 0.63 V, 100 C) and hold at the
-fast one (FF) unless the row says otherwise, with 5% on-chip variation.
-Figures that rest on the memories' typical-only views are estimates.
+Each figure names the record in `runs/` that made it, at commit `2f62c9c`.
+Setup is at the slow corner (SS, 0.63 V, 100 C) and hold at the fast one
+(FF) unless the row says otherwise, with 5% on-chip variation. Figures that
+rest on the memories' typical-only views are estimates.
 
-| target | required | measured | run, commit |
+| target | required | measured | run |
 |---|---|---|---|
-| core clock | 900 MHz (1.111 ns) | partition: setup +23.2 ps, hold +5.6 ps; top through the partition's views: setup +7.7 ps, hold +10.0 ps (`func` and `shift`) | `wge_part_signoff_7` `0161926`, `rata_wge_signoff_4` `3a87265` |
-| core clock, flat across both levels | as above | setup +7.7 ps; hold +6.3 ps (SS) and +3.6 ps (FF, inside a partition); every register pin timed, no pin over the slew limit | `own_checks_2` `cd8236b` |
-| APB and scan shift | 100 MHz | `pclk` timed at 10 ns in `func` within the figures above; `shift` at 10 ns: setup +3.45 ns, hold +10.0 ps | `rata_wge_signoff_4` `3a87265` |
-| port budgets | 445 ps in, 500 ps out, 5 ns APB | constrained and met in every mode and corner (sign-off's constrained and slack checks) | `rata_wge_signoff_4` `3a87265` |
-| throughput, sustained run | at most 2,200 cycles per block at depth 2 (1,100 at the planned depth 4) | 2,054 (`workload`), 2,056 (`padded`), 2,068 (short packs) | `rata_wge_signoff_4` `3a87265` |
-| accumulator read to write-back | within 6 cycles | RTL assertion, held in every bench run at both levels | `wge_part_signoff_7` `0161926` |
-| SLVT share | under 32% of cells | 0.17% partition, 0.25% top, 0.18% over the engine | `own_checks_2` `cd8236b` |
-| partition utilization | 53% | 52.2% on the final database (cells, taps and macros, fill left out) | `own_checks_2` `cd8236b` |
-| top outline, channels | about 2:1, channels at most 12 um | 559.656 x 279.450 um (2.003:1), channels 11.856 to 11.904 um | `own_checks_2` `cd8236b` |
-| outlines | fixed at RTL freeze | die areas 11,413 um2 and 156,396 um2, goals met | `wge_part_signoff_7`, `rata_wge_signoff_4` |
-| routing layers | M1 to M6 partition, M1 to M7 top, M8 and M9 power | as required; 0 routing, lvs and drc violations at both levels | `own_checks_2`, `rata_wge_signoff_4` |
-| static IR drop at 1.25 times peak power, each rail | 3%, fed from bumps on a 50 um pitch | 2.664% VDD, 2.639% VSS, worst in the bump region at (329.8, 89.7) um and (179.8, 89.7) um (estimate: memory power from typical-only figures); per level 1.872% top, 0.259% partition at peak | `own_checks_2` `cd8236b` |
-| cells | about 215,000 placed | 268,178 (8 x 29,480 in the partitions, 32,338 at the top) | `own_checks_2` `cd8236b` |
-| scan | full scan, 18 chains at the top | all 18 chains shift on the final netlists (2,129 and 2,130 flops in each partition's pair, 4,907 and 44 at the top) | `own_checks_2` `cd8236b` |
-| testbench, coverage, mutants | all pass | top 12 of 12 runs, partition 6 of 6; lines 99.8%, branches 99.5%; mutants 29 of 30 and 19 of 20 at the top, 29 of 30 and 19 of 20 in the partition, whose bank-traffic monitor is now a white-box test outside sign-off; draws with `--seed 2` and `3` pass at both levels | sign-off at `5f85b42`, `mutants_review_2` |
-| sign-off | SIGNOFF PASS at both levels | partition PASS (29 passed), top PASS (30 passed); release 1.0 from a fresh clone, under the release bars: partition PASS (30 passed), top PASS (31 passed); again after a new descriptor case: PASS, same figures | `wge_part_signoff_7` `0161926`, `rata_wge_signoff_4` `3a87265`, `release_1_0` `bde0a7c`, `mutants_review_1` `db9cd25` |
+| core clock | 900 MHz (1.111 ns) | partition: setup +23.2 ps, hold +5.6 ps; top through the partition's views: setup +13.2 ps, hold +10.0 ps (`func`) and +8.8 ps (`shift`) | `wge_part_signoff_9`, `rata_wge_signoff_6` |
+| core clock, flat across both levels | as above | missed: setup +13.2 ps; hold -1.5 ps (SS) and +0.6 ps (FF); 2 pins over the slew limit (354.7 ps on `test_mode`); every register pin timed | `own_checks_3` |
+| APB and scan shift | 100 MHz | `pclk` timed at 10 ns in `func` within the figures above; `shift` at 10 ns: setup +3.45 ns, hold +8.8 ps | `rata_wge_signoff_6` |
+| port budgets | 445 ps in, 500 ps out, 5 ns APB | constrained and met in every mode and corner (sign-off's constrained and slack checks) | `rata_wge_signoff_6` |
+| throughput | at most 2,200 cycles per block at depth 2, the only depth offered (requirement 4: 4,400/d) | 2,054 (`workload`), 2,056 (`padded`), 2,068 (short packs), 2,059 and 2,135 (packs of 8 to 10 blocks with 12.5% and 75% padding) | `rata_wge_signoff_6` |
+| accumulator read to write-back | within 6 cycles | RTL assertion, held in every bench run at both levels | `wge_part_signoff_9` |
+| SLVT share | under 32% of cells | 0.17% partition, 0.57% top, 0.22% over the engine | `own_checks_3` |
+| partition utilization | 53% | 52.2% on the final database (cells, taps and macros, fill left out) | `own_checks_3` |
+| top outline, channels | about 2:1, channels at most 12 um | 559.656 x 279.450 um (2.003:1), channels 11.856 to 11.904 um | `own_checks_3` |
+| outlines | fixed at RTL freeze | die areas 11,413 um2 and 156,396 um2, goals met | `wge_part_signoff_9`, `rata_wge_signoff_6` |
+| routing layers | M1 to M6 partition, M1 to M7 top, M8 and M9 power | as required; 0 routing, lvs and drc violations at both levels | `own_checks_3`, `rata_wge_signoff_6` |
+| static IR drop at 1.25 times peak power, each rail | 3%, fed from bumps on a 50 um pitch | 2.664% VDD, 2.638% VSS, worst at (312.3, 73.5) um and (170.0, 73.5) um (estimate: memory power from typical-only figures); per level 1.872% top, 0.259% partition at peak | `own_checks_3`, `rata_wge_signoff_6` |
+| cells | about 215,000 placed | 268,992 (8 x 29,480 in the partitions, 33,152 at the top) | `rata_wge_signoff_6` |
+| scan | full scan, 18 chains at the top | all 18 chains shift on the final netlists (2,129 and 2,130 flops in each partition's pair, 4,953 and 44 at the top) | `own_checks_3` |
+| testbench, coverage, mutants | all pass | top 12 of 12 runs, partition 6 of 6; lines 99.8%, branches 99.5%; mutants 29 of 30 and 19 of 20 at the top, 29 of 30 and 19 of 20 in the partition with both testbenches (28 and 18 by the top's alone) | `rata_wge_signoff_6`, `wge_part_signoff_9` |
+| sign-off | SIGNOFF PASS at both levels | partition PASS (30 passed), top PASS (30 passed, record written); under the release bars (`--release`): partition PASS (30 passed), top PASS (31 passed, record 20 of 20) | `wge_part_signoff_9`, `rata_wge_signoff_6` |
 
-`signoff/pending` has no row for release 1.0's two levels (its two rows
-are ECO 1's, below). Known weaknesses, among them the two surviving
-mutants of the top's draw, are listed in the verification document under
-"Known weaknesses". Sign-off's mutant check also passes both bars with
-`--seed 2` and `--seed 3` at both levels since the top's testbench gained
-`stall_sweep` (`mutants_review_2`): the top's second draw reads 26 of 30
-(25 before). With that testbench (commit `5f85b42`) both levels were signed
-off again with the same figures: the partition 30 passed and the
-top 31 passed, SIGNOFF PASS. The RTL is frozen at commit `750ca2f`; its one
-later change is an assertion, which synthesis drops. The outlines are fixed:
+`signoff/pending` holds only the flat timing miss above. Known
+weaknesses, among them the two surviving mutants of the top's draw and the
+block rate of small packs with 75% padding, are listed in the verification
+document under "Known weaknesses". The outlines are fixed:
 
 | level | die | core |
 |---|---|---|
 | `wge_part` | 130.464 x 87.480 um (11,413 um2) | 128.736 x 85.320 um (10,984 um2) |
 | `rata_wge` | 559.656 x 279.450 um (156,396 um2) | 557.496 x 277.290 um (154,588 um2) |
 
-Release 1.0 is commit `bde0a7c`. A fresh clone of it with an empty build
-folder ran `make signoff`, which rebuilt both levels, read SIGNOFF PASS at
-both, passed every own check and collected the hand-off set, and then
-`signoff run --release` read SIGNOFF PASS at both levels with nothing open.
-Its results are the same as the working build's above, byte for byte in the
-DEF, netlists and views (`runs/release_1_0.rst`). The release notes are in
-`doc/release_notes.rst`.
+Releases
+--------
 
-Release 1.1 is release 1.0 plus ECO 1, which adds the read-only register
-`PADDING` (0x24) to the top and sets the version field of `ID` to 0x02. It
-is not made yet. The change lives as patches in `eco/` that apply to a copy
-of the frozen sources, and `make eco1-views` builds it into release 1.0's
-final top database with scripted stages (`eco/README.rst`). The partition
-and its views are release 1.0's. The ECO's record is `runs/rata_wge_eco1_1.rst`:
+Release 1.1 adds the read-only register `PADDING` (0x24) and reads version
+0x02 in `ID`. It holds `apb_prdata` and `apb_pslverr` at 0 from the first
+cycle of an APB reset, and it offers lane dot depth 2 alone: the top stops
+elaboration at any other `WGE_DEPTH`, because at depths 4 and 8 the engine
+misses the block rate once padding is merged (`runs/padded_rate_1.rst`).
+The partition is release 1.0's. The hand-off set opens with `release.txt`,
+which gives each level's verdict, and every row that rests on a sign-off
+that reads SIGNOFF OPEN reads `OPEN` (`runs/handoff_2.rst`). The release
+notes are in `doc/release_notes.rst`.
 
-| item | result | run, commit |
-|---|---|---|
-| changed registers | 46 changed (32 `read_value` bits, 14 APB bridge registers), 46 added; 435 new cone cells, 151 released gates swept | `rata_wge_eco1_1` `a9b2734` |
-| frozen against release 1.0 | ports, pins, pin order, outline unchanged; no released cell moved; 151 removals and 46 new clock sinks listed | `rata_wge_eco1_1` `a9b2734` |
-| timing after the ECO | setup +6.9 ps (release 1.0: +7.7 ps); hold +9.8 ps SS and +9.1 ps FF (release 1.0: +8.4 and +10.0 ps) | `rata_wge_eco1_1` `a9b2734` |
-| own checks on the ECO | scan shift through all 18 chains (chain 16 now 4,953 flip-flops), four-state run on the patched copy, combined IR 2.664% VDD and 2.639% VSS at 1.25 times peak (estimate), flat timing setup +6.9 ps and hold +7.7 ps (SS) and +3.6 ps (FF, inside a partition as in release 1.0), layout targets, SLVT 0.36% at the top: pass; `make handoff-eco1` refuses the set while sign-off reads FAIL | `rata_wge_eco1_1` `4068475` |
-| sign-off of `rata_wge_eco1` | SIGNOFF FAIL: 29 passed, `routing` and `drc` failed on about 240 corner-spacing and spacing faults on M2 to M5 around the ECO's cells, both open in `signoff/pending`; goals met (576 cells added, 151 removed, none moved, 1,824 nets rerouted) | `rata_wge_eco1_1` `a9b2734` |
+Release 1.0 is commit `bde0a7c`, built and signed off from a fresh clone
+(`runs/release_1_0.rst`).
 
-Release 1.1 is therefore not signed off. The routing faults and the release
-build from a fresh clone are open. Release 1.0 is unchanged by all of this: its build stages and their
-inputs are as released, and its sign-off passes as above.
+ECO 1 first made release 1.1's RTL change on release 1.0's final top
+database. That layout failed sign-off's `routing` and `drc` checks
+(`runs/rata_wge_eco1_1.rst`), and release 1.1 is a new layout of the top
+instead. ECO 1's patches, stages and configuration (`eco/`, `flow/eco1/`,
+`designs/rata_wge_eco1.json`, `signoff/rata_wge_eco1.toml`) stay in the
+tree outside the build and CI, and run at commit `87a0c1a`.
 
 Building and signing off
 ------------------------
@@ -105,12 +103,10 @@ KLayout, and Python 3.11 with pytest and NumPy. The ASAP7 kit must be in
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (about 16 minutes on 7 threads): model and script tests, the case check, both formal proofs' quick tasks, the partition testbench, `signoff run --only lock,design,bench,coverage,mutants,faults` on the top, the partition flow through placement with its floorplan check, top synthesis, and `signoff run --early` on both levels |
+| `make ci` | the test command (about 16 minutes on 7 threads): model and script tests, the case check, both formal proofs' quick tasks, the partition testbench and white-box test, `signoff run --only lock,design,bench,coverage,mutants,faults` on the top, the partition flow through placement with its floorplan check, top synthesis, and `signoff run --early` on both levels |
 | `make views` | both levels from the RTL to GDS and their timing views (about three hours on 8 threads) |
-| `make eco1-views` | ECO 1 on release 1.0's top, from the patches to its GDS and timing views in `build/eco1/` (about 20 minutes on 8 threads once release 1.0 is built) |
-| `make signoff` | `make views` and `make eco1-views`, then `signoff run` on the partition, the top and `signoff/rata_wge_eco1.toml`, then the own checks on release 1.0 and on the ECO (`scripts/own_checks.sh`, `--top eco1`), then both hand-off sets |
-| `make handoff` | collects release 1.0's hand-off set into `build/handoff/` with its manifest; fails when a sign-off or own-check result is missing or was made from another database |
-| `make handoff-eco1` | collects release 1.1's set (the ECO's top with release 1.0's partition) into `build/handoff_eco1/` |
+| `make signoff` | `make views`, then `signoff run` on the partition and the top, the own checks (`scripts/own_checks.sh`) and the hand-off set |
+| `make handoff` | collects the hand-off set into `build/handoff/` with its manifest and `release.txt`; fails when a sign-off or own-check result is missing or was made from another database, and when a sign-off reads SIGNOFF OPEN, whose open items `release.txt` then lists and whose rows read `OPEN` |
 | `make formal` | all tasks of both formal proofs |
 
 Every stage records a hash of its inputs and its command, so a stage is
@@ -130,7 +126,7 @@ Documents
 | `doc/interface.rst` | ports, streams, registers and resets, enough to verify from |
 | `doc/integration.rst` | for chip integration: the hand-off set, pins, bumps and grid, clocks, resets, scan, estimates |
 | `doc/verification.rst` | reference model, testbenches, proofs, own checks, planted faults, known weaknesses |
-| `doc/release_notes.rst` | release 1.0: contents, figures, known limitations, estimates |
-| `eco/README.rst` | ECO 1: the patches and the stages that build them into the top |
+| `doc/release_notes.rst` | releases 1.1 and 1.0: contents, figures, known limitations, estimates |
+| `eco/README.rst` | ECO 1, which runs at commit `87a0c1a`: the patches and the stages that built them into release 1.0's top |
 | `doc/design_review.rst` | review findings and the test or run that covers each |
 | `runs/` | the run table (`runs.csv`), sign-off figures (`signoff.csv`) and a record of each run that decided something |
