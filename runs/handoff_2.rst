@@ -64,3 +64,8 @@ the two, so an integrator must take sign-off's figure. A first collection
 before ``release.txt`` listed the failed rows had read "Release 1.1 is
 signed off." with the same two failures, which the present script no
 longer allows.
+
+Collected again at the clean commit ``dcb7efe``, after the README and the
+release notes, the set had the same 97 rows: 94 ``ok``, the same two
+``FAILED`` and ``release.txt`` ``OPEN`` ("Release 1.1 is NOT signed off"),
+with every row's commit ``dcb7efe`` and no ``-dirty`` mark.
