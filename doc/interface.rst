@@ -208,10 +208,11 @@ At depth d the engine takes one dense block every 4,096/d cycles of ``clk``,
 takes at most 4,400/d cycles (2,200).
 
 While a feature holds a residue, the compactor merges one raw beat every two
-cycles. A block needs 192 / (1 - p) raw beats at a padding share p, so the
-block rate holds while those beats fit in the block time at that pace, up to
-81% padding at d = 2. It is verified up to 75%: packs of 8 to 10 blocks with
-75% padding take 2,135 cycles a block (run ``rata_wge_signoff_6``).
+cycles, and it waits while the dense-beat queue is full, which happens because
+a block's dense beats leave together. A block needs 192 / (1 - p) raw beats at
+a padding share p. At d = 2 the block rate holds up to 75% padding: packs of 8
+to 10 blocks with 75% padding take 2,135 cycles a block (run
+``rata_wge_signoff_6``).
 
 Each pack also adds the X beats of its first chunk and the pipeline fill, and
 a tile drains at up to one beat a cycle, so a pack takes at least 1,024

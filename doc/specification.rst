@@ -60,10 +60,10 @@ Data flow
 8. The APB registers sit at the top. Core registers are owned by ``clk``.
 
 The compactor merges a feature's survivors at one raw beat in two cycles, the
-residue read and write, so the block rate holds while a block's raw beats fit in
-its 4,096/d cycles at that pace. At d = 4 and 8 the dense-beat queue takes so
-much of the residue SRAM's port that the compactor falls behind that pace once
-padding is merged, and the engine misses the block rate. The top therefore
+residue read and write, and waits while the dense-beat queue is full, so at
+d = 2 the block rate holds up to 75% padding. At d = 4 and 8 the dense-beat
+queue takes so much of the residue SRAM's port that the compactor falls behind
+that pace once padding is merged, and the engine misses the block rate. The top therefore
 accepts d = 2 alone and stops elaboration at any other ``WGE_DEPTH``.
 
 Dense beat order
