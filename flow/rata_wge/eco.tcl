@@ -38,6 +38,17 @@ if {[info exists ::env(ECO_EXTRACT)] && $::env(ECO_EXTRACT)} {
     exit
 }
 
+# Time hold from the partitions' outputs early
+# The partition's views time its clock-to-output arcs late; its early views
+# (min_arcs.tcl) serve the min analysis, as in the final timing. Through the
+# late views, hold from u_part1's dr_data[113] into u_drain.pair_data[113] read
+# +13.7 ps at the slow corner, where flat timing read -1.5 ps (release 1.1's
+# first layout, run own_checks_3); the early view read +1.9 ps.
+foreach corner {slow fast} {
+    read_liberty -corner $corner -min [string map [list wge_part_slow.lib wge_part_${corner}_min.lib] \
+        [lsearch -inline $::platform(ADDITIONAL_LIBS) *wge_part_slow.lib]]
+}
+
 # Hold the test controls, as sign-off's functional mode does
 set ::flow_free_test_controls 0
 read_sdc $::env(FLOW_SDC)
@@ -153,36 +164,40 @@ for {set round 1} {$round <= 4} {incr round} {
 # no cell between to slow (the eighth top: +1.8 ps on u_drain.side_data[229]).
 # Buffers ahead of those SI pins, routed with every other wire held, left
 # corner-spacing violations against the held metal (run rata_wge_hold_eco_1).
-for {set round 1} {$round <= 12} {incr round} {
-    lassign [cells_on_paths min fast $hold_target 1] endpoints names
-    if {$endpoints == 0} {
-        break
-    }
-    set changed 0
-    foreach name $names {
-        set inst [$block findInst $name]
-        set index [lsearch $flavours [flavour_of [$inst getMaster]]]
-        if {$index <= 0} {
-            continue
+# Both corners are repaired: the top's clock tree is long, and paths from the
+# partitions into the drain assembler are tightest at the slow corner.
+foreach hold_corner {fast slow} {
+    for {set round 1} {$round <= 12} {incr round} {
+        lassign [cells_on_paths min $hold_corner $hold_target 1] endpoints names
+        if {$endpoints == 0} {
+            break
         }
-        set slower [twin [$inst getMaster] [lindex $flavours [expr {$index - 1}]]]
-        if {$slower eq ""} {
-            continue
+        set changed 0
+        foreach name $names {
+            set inst [$block findInst $name]
+            set index [lsearch $flavours [flavour_of [$inst getMaster]]]
+            if {$index <= 0} {
+                continue
+            }
+            set slower [twin [$inst getMaster] [lindex $flavours [expr {$index - 1}]]]
+            if {$slower eq ""} {
+                continue
+            }
+            set before [$inst getMaster]
+            swap $inst $slower
+            set through [find_timing_paths -path_delay max -corner slow \
+                -through [get_pins -of_objects [get_cells $name] -filter "direction == output"]]
+            if {[llength $through] && [get_property [lindex $through 0] slack] < $setup_keep} {
+                $inst swapMaster $before
+                continue
+            }
+            incr changed
         }
-        set before [$inst getMaster]
-        swap $inst $slower
-        set through [find_timing_paths -path_delay max -corner slow \
-            -through [get_pins -of_objects [get_cells $name] -filter "direction == output"]]
-        if {[llength $through] && [get_property [lindex $through 0] slack] < $setup_keep} {
-            $inst swapMaster $before
-            continue
+        puts [format "ECO hold round %d (%s): %d endpoints under %.1f ps, %d cells slower, worst hold now %.1f ps" \
+            $round $hold_corner $endpoints $hold_target $changed [worst min $hold_corner]]
+        if {$changed == 0} {
+            break
         }
-        incr changed
-    }
-    puts [format "ECO hold round %d: %d endpoints under %.1f ps, %d cells slower, worst hold now %.1f ps" \
-        $round $endpoints $hold_target $changed [worst min fast]]
-    if {$changed == 0} {
-        break
     }
 }
 

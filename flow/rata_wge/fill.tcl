@@ -1,7 +1,7 @@
 # Top fill and final database
 
 source [file dirname [info script]]/../scripts/session.tcl
-open_stage 5_3_eco.odb
+open_stage 5_4_repeat.odb
 report_utilization
 
 # Fill every row

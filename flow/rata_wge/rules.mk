@@ -125,16 +125,24 @@ top-route: top-global-route
 	    -o $(TOP_BUILD)/5_2_route_repair.odb -- $(OPENROAD) $(TOP_FLOW)/route_repair.tcl
 	@grep -E "^(Violations before|Held|Routing violations)" $(TOP_BUILD)/logs/route_repair.log
 
-# Timing ECO on the extracted routes: threshold-voltage swaps, which leave every wire
+# Timing ECO on the extracted routes: threshold-voltage swaps, which leave every wire,
+# then repeaters on the partitions' long input wires
 top-eco: top-route
 	@$(STAGE) eco_extract $(TOP_BUILD)/5_3_eco_extract.stamp \
 	    $(foreach f,$(TOP_CORNERS) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/vt_swap.tcl $(TOP_BUILD)/5_2_route_repair.odb,-i $(f)) \
 	    -o $(TOP_BUILD)/5_3_eco.spef -- env ECO_EXTRACT=1 $(OPENROAD) $(TOP_FLOW)/eco.tcl
 	@$(STAGE) eco $(TOP_BUILD)/5_3_eco.stamp \
-	    $(foreach f,$(TOP_CORNERS) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/vt_swap.tcl $(TOP_BUILD)/5_2_route_repair.odb \
-	        $(TOP_BUILD)/5_3_eco.spef,-i $(f)) \
+	    $(foreach f,$(TOP_CORNERS) $(PART_EARLY_VIEWS) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/vt_swap.tcl \
+	        $(TOP_BUILD)/5_2_route_repair.odb $(TOP_BUILD)/5_3_eco.spef,-i $(f)) \
 	    -o $(TOP_BUILD)/5_3_eco.odb -- $(OPENROAD) $(TOP_FLOW)/eco.tcl
 	@grep -E "^(ECO|worst slack|Before|After)" $(TOP_BUILD)/logs/eco.log
+	@# Repeaters on long wires into the partitions' inputs, routed with every other wire held
+	@$(STAGE) repeat $(TOP_BUILD)/5_4_repeat.stamp \
+	    $(foreach f,$(TOP_CORNERS) $(TOP_FLOW)/repeat.tcl $(CURDIR)/flow/scripts/drc_report.tcl \
+	        $(CURDIR)/flow/scripts/held_reroute.tcl $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_3_eco.spef,-i $(f)) \
+	    -o $(TOP_BUILD)/5_4_repeat.odb -o $(TOP_BUILD)/reports/5_4_repeat_drc.rpt -- \
+	    $(OPENROAD) $(TOP_FLOW)/repeat.tcl
+	@grep -E "^(Over|Repeater|Legalized|Routing violations)" $(TOP_BUILD)/logs/repeat.log
 
 # The GDS takes the partition's own GDS for its eight instances.
 TOP_GDS_CELLS := $(PART_GDS_CELLS) $(PART_BUILD)/6_final.gds
@@ -142,7 +150,7 @@ TOP_LYT := $(TOP_BUILD)/objects/klayout.lyt
 
 top-final: top-eco
 	@$(STAGE) fill $(TOP_BUILD)/6_1_fill.stamp \
-	    $(foreach f,$(TOP_CORNERS) $(TOP_FLOW)/fill.tcl $(TOP_BUILD)/5_3_eco.odb,-i $(f)) \
+	    $(foreach f,$(TOP_CORNERS) $(TOP_FLOW)/fill.tcl $(TOP_BUILD)/5_4_repeat.odb,-i $(f)) \
 	    -o $(TOP_BUILD)/6_final.odb -o $(TOP_BUILD)/6_final.def -o $(TOP_BUILD)/6_final.v -- \
 	    $(OPENROAD) $(TOP_FLOW)/fill.tcl
 	@mkdir -p $(dir $(TOP_LYT))

@@ -100,3 +100,53 @@ proc held_reroute {block targets drc_report} {
         $wire attach $net
     }
 }
+
+# The routed nets whose M1 or M2 wires cross one of CELLS (with a halo in um)
+#
+# A cell placed on a routed database lands under wires that were routed over
+# its free sites, and on M1 and M2 they block its pins: such nets are routed
+# again with the new cell's nets.
+proc nets_over_cells {block cells halo} {
+    set grow [expr {int($halo * [$block getDbUnitsPerMicron])}]
+    set boxes {}
+    foreach inst $cells {
+        set box [$inst getBBox]
+        lappend boxes [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
+            [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
+    }
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set path_itr [odb::dbWirePathItr]
+    set crossing {}
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        set hit 0
+        $path_itr begin $wire
+        while {!$hit && [$path_itr getNextPath $path]} {
+            while {!$hit && [$path_itr getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                if {[$shape isVia]} {
+                    continue
+                }
+                set layer [$shape getTechLayer]
+                if {$layer eq "NULL" || [$layer getName] ni {M1 M2}} {
+                    continue
+                }
+                foreach rect $boxes {
+                    lassign $rect x0 y0 x1 y1
+                    if {[$shape xMin] < $x1 && [$shape xMax] > $x0 && [$shape yMin] < $y1 && [$shape yMax] > $y0} {
+                        set hit 1
+                        break
+                    }
+                }
+            }
+        }
+        if {$hit} {
+            lappend crossing $net
+        }
+    }
+    return $crossing
+}
