@@ -172,6 +172,17 @@ differs too, and each file holds at its own corner only. Time with
 on-chip-variation analysis and with recovery, removal and clock-gating
 checks on, because these are tool settings and not part of the SDC.
 
+The kit's clock-gate cells (``ICG*``) time the clock through the gate under
+the condition ``(ENA) + (!ENA * SE)``. OpenSTA passes no rising edge through
+such an arc once ``ENA`` or ``SE`` is held at 1, so in ``shift`` mode, where
+``scan_en`` holds every gate's ``SE`` at 1, it leaves each register behind a
+gate without a clock. Sign-off times those registers. The collection and the
+comparison below therefore read the kit's sequential Liberty files without
+that condition (``scripts/icg_liberty.tcl`` writes such a copy at run time
+and changes no other line); read them so in OpenSTA too, or the ``shift``
+files' reference registers and the registers behind the gates are not those
+of sign-off.
+
 Repeating the timing comparison
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -187,8 +198,9 @@ path and the kit under ``$FLOW_HOME/platforms/asap7/lib/NLDM``::
 
 Each session (``scripts/handoff_sta.tcl``) does the following:
 
-1. Reads the kit files that ``lib/kit_liberty.csv`` lists for the corner,
-   the kit's ``fakeram_256x128.lib`` and ``fakeram7_64x28.lib``, and
+1. Reads the kit files that ``lib/kit_liberty.csv`` lists for the corner
+   (the sequential ones without the clock gates' condition, as above), the
+   kit's ``fakeram_256x128.lib`` and ``fakeram7_64x28.lib``, and
    ``lib/wge_part_<corner>.lib``.
 2. Links ``netlist/rata_wge.v`` and reads ``spef/rata_wge.spef`` and
    ``sdc/rata_wge_<mode>_<corner>.sdc``.

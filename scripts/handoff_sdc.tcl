@@ -24,10 +24,16 @@ foreach lib $platform(ADDITIONAL_LIBS) {
     }
     lappend libs $lib
 }
+# The kit's sequential views are read without the clock gates' conditions
+# (icg_liberty.tcl), so that shift mode's mean clock arrival counts the
+# registers behind the gates, as sign-off's does.
+source $root/scripts/icg_liberty.tcl
+set liberty_work [file join /tmp handoff_sdc_liberty_[pid]]
 suppress_message STA 1212
 foreach lib $libs {
-    read_liberty $lib
+    read_liberty [icg_liberty $lib $liberty_work]
 }
+file delete -force $liberty_work
 
 # Open the final database with its parasitics
 # The SDC's port budgets count from the mean clock arrival at the port

@@ -28,10 +28,15 @@ if {![llength $libs]} {
     exit 1
 }
 lappend libs $kit/fakeram_256x128.lib $kit/fakeram7_64x28.lib $handoff/lib/wge_part_$corner.lib
+# The kit's sequential views are read without the clock gates' conditions
+# (icg_liberty.tcl), so that shift mode times the registers behind the gates.
+source [file join [file dirname [file normalize [info script]]] icg_liberty.tcl]
+set liberty_work [file join /tmp handoff_sta_liberty_[pid]]
 suppress_msg 1212
 foreach lib $libs {
-    read_liberty $lib
+    read_liberty [icg_liberty $lib $liberty_work]
 }
+file delete -force $liberty_work
 
 # Link the top's netlist
 read_verilog $handoff/netlist/rata_wge.v
