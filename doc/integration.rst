@@ -479,42 +479,42 @@ to be built again.
 Results
 -------
 
-These are the figures of the layouts in the set (release 1.1, built at
-commit ``2f62c9c``), at the corners above, each with the run record in
-``runs/`` that made it. Figures marked "estimate" rest on the typical-only
-memory views. Each slack is the worst over all paths, those through the
-memories included, so it can also change once the memories are timed with
-real views. Rows marked "release 1.0" were measured on release 1.0's top
-and not again.
+These are the figures of the layouts in the set (release 1.1: the
+partition built at commit ``2f62c9c``, the top at ``f91c659``), at the
+corners above, each with the run record in ``runs/`` that made it. Figures
+marked "estimate" rest on the typical-only memory views. Each slack is the
+worst over all paths, those through the memories included, so it can also
+change once the memories are timed with real views. Rows marked "release
+1.0" were measured on release 1.0's top and not again.
 
 =====================================  =========================================  ===========================
 figure                                 value                                      run
 =====================================  =========================================  ===========================
 die of ``rata_wge``                    559.656 x 279.450 um                       ``rata_wge_place_2``
 die of ``wge_part``                    130.464 x 87.480 um                        ``wge_part_route_2``
-top setup, ``func``, SS                +13.2 ps                                   ``rata_wge_signoff_6``
-top hold, FF                           +10.0 ps ``func``, +8.8 ps ``shift``       ``rata_wge_signoff_6``
-top hold out of the partitions, SS     +20.7 ps through the late views, +8.4 ps   ``rata_wge_hold_eco_2``
-                                       with the early copies (release 1.0)
-flat timing across both levels         setup +13.2 ps (``func``, SS); hold        ``own_checks_3``
-                                       -1.5 ps at SS (a partition's drain
-                                       register into the top) and +0.6 ps at
-                                       FF; 2 pins over the slew limit
-                                       (``test_mode`` at ``u_part2`` and
-                                       ``u_part6``, 354.7 ps); no register pin
-                                       untimed. Missed, open in
-                                       ``signoff/pending``.
-flat timing, ``shift`` setup           +3,451.0 ps at SS, +3,675.5 ps at FF       ``own_checks_3``
+top setup, ``func``, SS                +13.2 ps                                   ``rata_wge_signoff_7``
+top hold, FF                           +10.0 ps ``func``, +8.8 ps ``shift``       ``rata_wge_signoff_7``
+top hold, SS                           +21.9 ps through the late views            ``rata_wge_signoff_7``
+                                       (sign-off), +10.2 ps with the early
+                                       copies (the top's final timing)
+flat timing across both levels         setup +13.2 ps (``func``, SS); hold        ``own_checks_4``
+                                       +3.8 ps at SS and +0.6 ps at FF, both
+                                       from ``drn_ready`` into
+                                       ``u_drain.drn_valid``; +6.9 ps at SS on
+                                       the drain link out of the partitions;
+                                       no pin over the slew limit; no
+                                       register pin untimed
+flat timing, ``shift`` setup           +3,451.0 ps at SS, +3,675.5 ps at FF       ``own_checks_4``
 partition setup, SS                    +23.2 ps (estimate)                        ``wge_part_signoff_9``
 partition hold, FF                     +5.6 ps (estimate)                         ``wge_part_signoff_9``
-worst slew at the top                  244.5 ps against 320 ps                    ``rata_wge_signoff_6``
+worst slew at the top                  244.5 ps against 320 ps                    ``rata_wge_signoff_7``
 early copies, largest table shift      top 279.0 ps (SS), 211.6 ps (TT),          ``rata_wge_route_8``
                                        176.2 ps (FF), partition 14.0, 9.8 and
                                        7.0 ps (release 1.0)
 ``drn_valid`` at SS and 4 fF           912 ps late, 654 ps early (release 1.0)    ``rata_wge_route_8``
-peak power, TT                         427.7 mW for the engine, of which          ``rata_wge_signoff_6``
+peak power, TT                         427.7 mW for the engine, of which          ``rata_wge_signoff_7``
                                        51.56 mW for each partition (estimate)
-IR drop at the top, at peak            1.872% VDD, 1.869% VSS, limit 2.1%         ``rata_wge_signoff_6``
+IR drop at the top, at peak            1.872% VDD, 1.869% VSS, limit 2.1%         ``rata_wge_signoff_7``
                                        (estimate)
 IR drop in the partition, at peak      0.259% VDD, 0.241% VSS, limit 0.3%         ``wge_part_signoff_9``
                                        (estimate)

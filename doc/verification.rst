@@ -538,7 +538,9 @@ the eighth it had nothing to do). A hold ECO that put 74 delay buffers ahead
 of scan inputs and rerouted their nets the same way failed sign-off's
 routing check with 42 corner-spacing violations (``rata_wge_hold_eco_1``),
 so the top's hold is repaired by threshold-voltage swaps alone, which move
-no wire (``rata_wge_hold_eco_2``).
+no wire (``rata_wge_hold_eco_2``). The top's repeater stage routes its two
+repeaters' nets in the same way, and on release 1.1's top sign-off's routing
+and drc checks passed on them (``rata_wge_signoff_7``).
 
 Sign-off times a hardened partition through one Liberty view a corner, and
 ``write_timing_model`` writes each clock-to-output table from the latest
@@ -549,34 +551,51 @@ reads the partition's early views (``_min``, ``flow/scripts/min_arcs.tcl``),
 +8.4 ps. Flat timing is the judge of those paths. The early views move each
 table by one amount, read at the port net's own load; the early analysis's
 smaller capacitance on that net is counted twice, which leaves them a little
-earlier than the partition is, the safe side for hold.
+earlier than the partition is, the safe side for hold. The top's routed ECO
+repairs hold through the early views at both corners. On release 1.1's first
+layout it had repaired the fast corner alone, through the late views, and
+flat timing read -1.5 ps at the slow corner on the drain link out of
+``u_part1`` (``own_checks_3``), where the early view read +1.9 ps; repaired at
+both corners, that link reads +6.9 ps flat (``own_checks_4``). On that
+path the early view read 3.4 ps more slack than flat timing, so the ECO's
+target of 10 ps leaves such paths a few picoseconds in flat timing.
 
 Gate simulation and the bench's reset runs start from random states. RTL
 assertions are therefore armed only at the end of a reset of at least eight
 cycles.
 
 ``scripts/own_checks.sh`` ran on release 1.1's final databases (run
-``own_checks_3``), in two parts so that the checks that read sign-off's
-results followed the top's sign-off. Eight of the nine checks pass. The
-partition's scan shift passes through its 2 chains and the top's through all
-18. The four-state run passes, the partition testbench passes all 20 of its
-runs on the partition's final netlist, and the partition's floorplan check
-reads 52.2%. The top's layout check passes, and the combined IR drop at 1.25
-times peak power is within 3% on both rails. The SLVT share is 0.17% in the
-partition, 0.57% at the top and 0.22% over the engine. Flat timing misses.
-It reads setup +13.2 ps in ``func`` at the slow corner, the same as
-sign-off, but hold -1.5 ps at the slow corner on the drain link out of
-``u_part1``, where sign-off reads +13.7 ps through the partition's view, and
-two pins over the slew limit, ``test_mode`` at the input buffers of
-``u_part2`` and ``u_part6`` (354.7 ps against 320 ps). The top's ECO holds
-hold to +10 ps against the views and the partitions' inputs to 250 ps only
-where a faster flavour exists, which left both. There is no untimed
+``own_checks_4``), in parts so that the checks that read sign-off's results
+followed the top's sign-off; the partition's four checks, whose inputs had
+not changed, stand from run ``own_checks_3``. All nine pass. The partition's
+scan shift passes through its 2 chains and the top's through all 18. The
+four-state run passes, the partition testbench passes all 20 of its runs on
+the partition's final netlist, and the partition's floorplan check reads
+52.2%. The top's layout check passes, and the combined IR drop at 1.25 times
+peak power is within 3% on both rails. The SLVT share is 0.17% in the
+partition, 0.58% at the top and 0.22% over the engine. Flat timing reads
+setup +13.2 ps in ``func`` at the slow corner, the same as sign-off, hold
++3.8 ps at SS and +0.6 ps at FF, no pin over the slew limit and no untimed
 register pin. Every stage's stamp in the build folder matches the committed
 files.
 
-The timing from the hand-off set alone (``scripts/handoff_timing.py``)
-matched sign-off within 0.1 ps in eleven of twelve checks, and read 0.38 ps
-more ``shift`` hold at FF (run ``handoff_2``), whose cause is not known.
+Both worst flat hold figures are on one path, from the port ``drn_ready``
+into ``u_drain.drn_valid``, which sign-off reads as +11.1 ps at FF. The
+port's budget counts from the mean clock arrival at the block's registers,
+and the flat session counts the partitions' registers too, whose clock
+arrives about 10 ps before the top's, so it times that hold from an earlier
+reference. Neither figure is wrong for its own reference; the margin is the
+thinnest in flat timing.
+
+The timing from the hand-off set alone (``scripts/handoff_timing.py``) read
+0.38 ps more ``shift`` hold at FF than sign-off on release 1.1's first
+layout (run ``handoff_2``). The kit's clock gates time the clock under the
+condition ``(ENA) + (!ENA * SE)``, which OpenSTA does not pass with ``SE``
+held at 1, so in ``shift`` mode the set's resolution counted fewer registers
+in the mean clock arrival and referred ``rst_n``'s budget to another
+register. The resolution and the comparison now read the sequential views
+without that condition (``scripts/icg_liberty.tcl``), and the rows agree
+(run ``handoff_3``).
 
 Padding count
 -------------

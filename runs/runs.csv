@@ -58,3 +58,6 @@ rata_wge_signoff_6,global route,-23.3,-46.5,10.0,0,,
 rata_wge_signoff_6,ECO (extracted),13.2,0,10.0,,,4947.5
 rata_wge_signoff_6,sign-off (extracted),13.2,0,8.8,,0,4947.5
 own_checks_3,flat timing (extracted),13.2,,-1.5,,,
+rata_wge_signoff_7,ECO (extracted),13.2,0,10.0,,,4947.8
+rata_wge_signoff_7,sign-off (extracted),13.2,0,8.8,,0,4947.8
+own_checks_4,flat timing (extracted),13.2,,0.6,,,

@@ -4,7 +4,7 @@ rata_wge,bench_cycles_per_block_padded,2056
 rata_wge,bench_cycles_per_block_padded12,2059
 rata_wge,bench_cycles_per_block_padded75,2135
 rata_wge,bench_cycles_per_block_short,2068
-rata_wge,cell_area_um2,4947.49
+rata_wge,cell_area_um2,4947.78
 rata_wge,core_area_um2,154588
 rata_wge,die_area_um2,156396
 rata_wge,excepted_endpoints,314
@@ -16,7 +16,7 @@ rata_wge,power_mw,427.678
 rata_wge,setup_slack_ns,0.013162
 rata_wge,synth_cells,22566
 rata_wge,timed_endpoints,23288
-rata_wge,wire_length_um,520808
+rata_wge,wire_length_um,520809
 rata_wge_eco1,bench_cycles_per_block,2054
 rata_wge_eco1,bench_cycles_per_block_padded,2056
 rata_wge_eco1,bench_cycles_per_block_short,2068
