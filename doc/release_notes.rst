@@ -7,11 +7,15 @@ Release 1.1
 Release 1.1 is the engine ``rata_wge`` with its eight instances of the
 partition ``wge_part``, built at commit ``2f62c9c`` from an empty build
 folder on 8 threads (``THREADS=8``). The top was laid out anew from release
-1.1's RTL with the committed flow. The partition's RTL and flow are release
-1.0's, and it came out with release 1.0's figures (run
-``wge_part_signoff_9``). Both levels read SIGNOFF PASS, but the project's
-flat timing across both levels misses (run ``own_checks_3``), so release 1.1
-is not signed off.
+1.1's RTL with the committed flow, and then redone from its routing repair
+on at commit ``f91c659`` (run ``rata_wge_signoff_7``): its timing ECO now
+repairs hold through the partition's early views at both corners, and a new
+stage puts repeaters on long wires into the partitions' inputs. The
+partition's RTL and flow are release 1.0's, and it came out with release
+1.0's figures (run ``wge_part_signoff_9``). Both levels read SIGNOFF PASS,
+also under the release bars, every own check passes, flat timing across
+both levels among them (run ``own_checks_4``), and release 1.1 is signed
+off.
 
 ============================  ====================================================
 change from release 1.0       what you see
@@ -26,7 +30,12 @@ lane dot depth                2 alone; the top stops elaboration at any other
                               ``WGE_DEPTH``
 hand-off set                  ``release.txt`` with each level's verdict; rows that
                               rest on a sign-off that reads SIGNOFF OPEN read
-                              ``OPEN``
+                              ``OPEN``; ``shift`` constraints resolved with the
+                              clock gates passing the clock, as sign-off times
+                              them
+top layout                    hold repaired at both corners through the
+                              partition's early views; repeaters ``repeat_0``
+                              and ``repeat_1`` on ``test_mode``
 ============================  ====================================================
 
 The contents are those of release 1.0 below, collected from this build. Its
@@ -41,9 +50,8 @@ core clock ``clk``, top, setup (SS)      900 MHz (1.111 ns)            +13.2 ps,
 core clock, top, hold (FF)               at least 0                    +10.0 ps ``func``, +8.8 ps ``shift``
 core clock, partition, setup (SS)        900 MHz                       +23.2 ps (estimate)
 core clock, partition, hold (FF)         at least 0                    +5.6 ps (estimate)
-flat timing across both levels           at least 0, no pin over the   missed: setup +13.2 ps; hold -1.5 ps
-                                         slew limit                    (SS) and +0.6 ps (FF); ``test_mode``
-                                                                       354.7 ps at two partitions' inputs
+flat timing across both levels           at least 0, no pin over the   setup +13.2 ps; hold +3.8 ps (SS) and
+                                         slew limit                    +0.6 ps (FF); no pin over the limit
 scan shift, top, setup (SS)              100 MHz (10 ns)               +3,451.0 ps
 worst slew, top and partition            at most 320 ps                244.5 ps and 278.3 ps
 throughput, depth 2                      at most 2,200 cycles a block  2,054 (``workload``), 2,056 (``padded``),
@@ -54,8 +62,8 @@ peak power, TT                           none set                      427.7 mW,
 IR drop at peak, top                     at most 2.1%                  1.872% VDD, 1.869% VSS (estimate)
 IR drop at peak, partition               at most 0.3%                  0.259% VDD, 0.241% VSS (estimate)
 combined IR drop at 1.25 times peak      at most 3%                    2.664% VDD, 2.638% VSS (estimate)
-SLVT share of cells                      under 32%                     0.17% partition, 0.57% top, 0.22% engine
-placed cells                             about 215,000                 268,992 (8 x 29,480 + 33,152)
+SLVT share of cells                      under 32%                     0.17% partition, 0.58% top, 0.22% engine
+placed cells                             about 215,000                 268,994 (8 x 29,480 + 33,154)
 scan chains                              18 at the top, all shifting   18 chains shift on the final netlists
 testbench coverage, lines and branches   at least 90% each             top 99.8% and 99.5%, partition 99.3%
                                                                        and 99.3%
@@ -70,17 +78,12 @@ sign-off                                 SIGNOFF PASS at both levels   partition
 Release 1.0's known limitations below still apply, except the two on
 ``apb_prdata`` and on depths 4 and 8, which release 1.1 mends. These are new:
 
-* **Flat timing across both levels misses** (run ``own_checks_3``), so the
-  release is not signed off although both levels read SIGNOFF PASS. Hold is
-  -1.5 ps at SS on the drain link from ``u_part1`` into the top, which
-  sign-off reads as +13.7 ps through the partition's timing view, and
-  ``test_mode`` reaches the input buffers of ``u_part2`` and ``u_part6``
-  with a slew of 354.7 ps against 320 ps. The row stands in
-  ``signoff/pending``.
-* **The timing from the hand-off set alone differs from sign-off's** by
-  0.38 ps in ``shift`` hold at FF (9.130 ps against 8.750 ps, on a path
-  from ``rst_n``), above the collection's tolerance of 0.1 ps, so that row
-  of the set reads ``FAILED`` (run ``handoff_2``). Take sign-off's figure.
+* **Flat timing's thinnest hold margin is at** ``drn_ready``: +0.6 ps at FF
+  and +3.8 ps at SS into ``u_drain.drn_valid`` (run ``own_checks_4``), where
+  sign-off reads +11.1 ps at FF. The port's budget counts from the mean
+  clock arrival at the block's registers, and flat timing counts the
+  partitions' registers among them, whose clock arrives about 10 ps before
+  the top's.
 * **Small packs with much padding can miss the block rate.** With 75%
   padding, streams of packs of two and three blocks took 2,138 to 2,203
   cycles a block, one of twelve above 2,200 (run ``padded_rate_1``), since
@@ -91,9 +94,10 @@ Release 1.0's known limitations below still apply, except the two on
   2\ :sup:`32` is tested in the model only, and the four-state run does not
   read the register.
 * **The release was built in the working checkout**, from an empty build
-  folder, not from a fresh clone as release 1.0 was. Every stage's inputs
-  are committed files at ``2f62c9c``, and CI passed in a fresh clone of the
-  same tree.
+  folder, not from a fresh clone as release 1.0 was, and its top was redone
+  from the routing repair on in the same build folder. Every stage's inputs
+  are committed files at ``f91c659``, each stage's stamp matches them, and
+  CI passed in a fresh clone of the tree.
 
 Release 1.0
 -----------

@@ -119,3 +119,20 @@ The drc check, which found the spacing faults that ECO 1's wires routed
 against held metal left, found none here.
 
 Flat timing and the other own checks are in run ``own_checks_4``.
+
+Release bars and CI
+-------------------
+
+``signoff run signoff/rata_wge.toml --release -j 4 --out
+build/signoff_release/rata_wge`` ran on the same database from 03:27 to
+04:46, beside the own checks and CI::
+
+    PASS  drc          3 of 3 items passed, 4563 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS rata_wge: 31 passed; not applicable: frozen, antenna, rebuilt
+
+The record check compared 20 figures with those that the run above wrote.
+The partition's release run of ``wge_part_signoff_9`` stands, since none of
+its inputs changed. ``.ci/run`` passed 14 of 14 in a fresh clone of
+``ec20222`` with an empty HOME and only the system folders on PATH, in
+14 minutes on 6 threads.

@@ -8,60 +8,60 @@ feature-major, 16 tokens per beat. Padding tokens are dropped and the survivors
 compacted into dense 16-token blocks, which eight hardened partitions
 (`wge_part`, 8 rows each) accumulate with exact group sums and IEEE FP32
 additions. The engine is built in ASAP7 at 900 MHz as a shared top (`rata_wge`)
-and eight instances of the partition, 268,992 placed cells and 50 memory macros.
+and eight instances of the partition, 268,994 placed cells and 50 memory macros.
 
-![The top of release 1.1 after routing](runs/rata_wge_release_1_1.png)
+![The top of release 1.1 after routing](runs/rata_wge_signoff_7.png)
 
-*The top `rata_wge` of release 1.1 after detailed routing and its timing
-ECO: partitions grey, SRAMs blue, the top's cells red in the north strip,
-the channels and the spine (`runs/rata_wge_signoff_6.rst`).*
+*The top `rata_wge` of release 1.1 after detailed routing, its timing ECO
+and its repeaters: partitions grey, SRAMs blue, the top's cells red in the
+north strip, the channels and the spine, the two repeaters on `test_mode`
+green (`runs/rata_wge_signoff_7.rst`).*
 
 Status
 ------
 
-Release 1.1 is not signed off. Both levels were built from the committed RTL
-to GDS with the committed flow, starting from an empty build folder, and
-sign-off judges them against the locked limits. The partition reads SIGNOFF
-PASS (`runs/wge_part_signoff_9.rst`) and the top reads SIGNOFF PASS
-(`runs/rata_wge_signoff_6.rst`), both modes, every corner. The project's own
-flat timing across both levels misses on the same databases
-(`runs/own_checks_3.rst`): hold -1.5 ps at SS on a path from a partition's
-drain register into the top, which sign-off reads as +13.7 ps through the
-partition's timing view, and a slew of 354.7 ps against 320 ps on
-`test_mode` at the input buffers of `u_part2` and `u_part6`. The miss
-stands in `signoff/pending`. A timing ECO of the routed top that holds the
-paths out of the partitions to flat timing's hold figure and gives
-`test_mode` a stronger driver to each partition would close it, and was not
-made in this build.
+Release 1.1 is signed off. Both levels were built from the committed RTL
+to GDS with the committed flow, starting from an empty build folder, and the
+top was then redone from its routing repair on with the flow of commit
+`f91c659`, which repairs hold through the partition's early views at both
+corners and adds repeaters on long wires into the partitions' inputs.
+Sign-off judges both levels against the locked limits. The partition reads
+SIGNOFF PASS (`runs/wge_part_signoff_9.rst`) and the top reads SIGNOFF PASS
+(`runs/rata_wge_signoff_7.rst`), both modes, every corner, and both pass
+under the release bars. Every own check passes on the same databases, flat
+timing across both levels among them (`runs/own_checks_4.rst`), and the
+hand-off set was collected with every row `ok` (`runs/handoff_3.rst`).
 
-Each figure names the record in `runs/` that made it, at commit `2f62c9c`.
-Setup is at the slow corner (SS, 0.63 V, 100 C) and hold at the fast one
-(FF) unless the row says otherwise, with 5% on-chip variation. Figures that
-rest on the memories' typical-only views are estimates.
+Each figure names the record in `runs/` that made it, the partition's at
+commit `2f62c9c` and the top's at `f91c659`. Setup is at the slow corner
+(SS, 0.63 V, 100 C) and hold at the fast one (FF) unless the row says
+otherwise, with 5% on-chip variation. Figures that rest on the memories'
+typical-only views are estimates.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock | 900 MHz (1.111 ns) | partition: setup +23.2 ps, hold +5.6 ps; top through the partition's views: setup +13.2 ps, hold +10.0 ps (`func`) and +8.8 ps (`shift`) | `wge_part_signoff_9`, `rata_wge_signoff_6` |
-| core clock, flat across both levels | as above | missed: setup +13.2 ps; hold -1.5 ps (SS) and +0.6 ps (FF); 2 pins over the slew limit (354.7 ps on `test_mode`); every register pin timed | `own_checks_3` |
-| APB and scan shift | 100 MHz | `pclk` timed at 10 ns in `func` within the figures above; `shift` at 10 ns: setup +3.45 ns, hold +8.8 ps | `rata_wge_signoff_6` |
-| port budgets | 445 ps in, 500 ps out, 5 ns APB | constrained and met in every mode and corner (sign-off's constrained and slack checks) | `rata_wge_signoff_6` |
-| throughput | at most 2,200 cycles per block at depth 2, the only depth offered (requirement 4: 4,400/d) | 2,054 (`workload`), 2,056 (`padded`), 2,068 (short packs), 2,059 and 2,135 (packs of 8 to 10 blocks with 12.5% and 75% padding) | `rata_wge_signoff_6` |
+| core clock | 900 MHz (1.111 ns) | partition: setup +23.2 ps, hold +5.6 ps; top through the partition's views: setup +13.2 ps, hold +10.0 ps (`func`) and +8.8 ps (`shift`) | `wge_part_signoff_9`, `rata_wge_signoff_7` |
+| core clock, flat across both levels | as above | setup +13.2 ps; hold +3.8 ps (SS) and +0.6 ps (FF), both from `drn_ready`; no pin over the slew limit; every register pin timed | `own_checks_4` |
+| APB and scan shift | 100 MHz | `pclk` timed at 10 ns in `func` within the figures above; `shift` at 10 ns: setup +3.45 ns, hold +8.8 ps | `rata_wge_signoff_7` |
+| port budgets | 445 ps in, 500 ps out, 5 ns APB | constrained and met in every mode and corner (sign-off's constrained and slack checks) | `rata_wge_signoff_7` |
+| throughput | at most 2,200 cycles per block at depth 2, the only depth offered (requirement 4: 4,400/d) | 2,054 (`workload`), 2,056 (`padded`), 2,068 (short packs), 2,059 and 2,135 (packs of 8 to 10 blocks with 12.5% and 75% padding) | `rata_wge_signoff_7` |
 | accumulator read to write-back | within 6 cycles | RTL assertion, held in every bench run at both levels | `wge_part_signoff_9` |
-| SLVT share | under 32% of cells | 0.17% partition, 0.57% top, 0.22% over the engine | `own_checks_3` |
+| SLVT share | under 32% of cells | 0.17% partition, 0.58% top, 0.22% over the engine | `own_checks_4` |
 | partition utilization | 53% | 52.2% on the final database (cells, taps and macros, fill left out) | `own_checks_3` |
-| top outline, channels | about 2:1, channels at most 12 um | 559.656 x 279.450 um (2.003:1), channels 11.856 to 11.904 um | `own_checks_3` |
-| outlines | fixed at RTL freeze | die areas 11,413 um2 and 156,396 um2, goals met | `wge_part_signoff_9`, `rata_wge_signoff_6` |
-| routing layers | M1 to M6 partition, M1 to M7 top, M8 and M9 power | as required; 0 routing, lvs and drc violations at both levels | `own_checks_3`, `rata_wge_signoff_6` |
-| static IR drop at 1.25 times peak power, each rail | 3%, fed from bumps on a 50 um pitch | 2.664% VDD, 2.638% VSS, worst at (312.3, 73.5) um and (170.0, 73.5) um (estimate: memory power from typical-only figures); per level 1.872% top, 0.259% partition at peak | `own_checks_3`, `rata_wge_signoff_6` |
-| cells | about 215,000 placed | 268,992 (8 x 29,480 in the partitions, 33,152 at the top) | `rata_wge_signoff_6` |
-| scan | full scan, 18 chains at the top | all 18 chains shift on the final netlists (2,129 and 2,130 flops in each partition's pair, 4,953 and 44 at the top) | `own_checks_3` |
-| testbench, coverage, mutants | all pass | top 12 of 12 runs, partition 6 of 6; lines 99.8%, branches 99.5%; mutants 29 of 30 and 19 of 20 at the top, 29 of 30 and 19 of 20 in the partition with both testbenches (28 and 18 by the top's alone) | `rata_wge_signoff_6`, `wge_part_signoff_9` |
-| sign-off | SIGNOFF PASS at both levels | partition PASS (30 passed), top PASS (30 passed, record written); under the release bars (`--release`): partition PASS (30 passed), top PASS (31 passed, record 20 of 20) | `wge_part_signoff_9`, `rata_wge_signoff_6` |
+| top outline, channels | about 2:1, channels at most 12 um | 559.656 x 279.450 um (2.003:1), channels 11.856 to 11.904 um | `own_checks_4` |
+| outlines | fixed at RTL freeze | die areas 11,413 um2 and 156,396 um2, goals met | `wge_part_signoff_9`, `rata_wge_signoff_7` |
+| routing layers | M1 to M6 partition, M1 to M7 top, M8 and M9 power | as required; 0 routing, lvs and drc violations at both levels | `own_checks_3`, `rata_wge_signoff_7` |
+| static IR drop at 1.25 times peak power, each rail | 3%, fed from bumps on a 50 um pitch | 2.664% VDD, 2.638% VSS, worst at (312.3, 73.5) um and (170.0, 73.5) um (estimate: memory power from typical-only figures); per level 1.872% top, 0.259% partition at peak | `own_checks_4`, `rata_wge_signoff_7` |
+| cells | about 215,000 placed | 268,994 (8 x 29,480 in the partitions, 33,154 at the top) | `rata_wge_signoff_7` |
+| scan | full scan, 18 chains at the top | all 18 chains shift on the final netlists (2,129 and 2,130 flops in each partition's pair, 4,953 and 44 at the top) | `own_checks_3`, `own_checks_4` |
+| testbench, coverage, mutants | all pass | top 12 of 12 runs, partition 6 of 6; lines 99.8%, branches 99.5%; mutants 29 of 30 and 19 of 20 at the top, 29 of 30 and 19 of 20 in the partition with both testbenches (28 and 18 by the top's alone) | `rata_wge_signoff_7`, `wge_part_signoff_9` |
+| sign-off | SIGNOFF PASS at both levels | partition PASS (30 passed), top PASS (30 passed, record written); under the release bars (`--release`): partition PASS (30 passed), top PASS (31 passed, record 20 of 20) | `wge_part_signoff_9`, `rata_wge_signoff_7` |
 
-`signoff/pending` holds only the flat timing miss above. Known
-weaknesses, among them the two surviving mutants of the top's draw and the
-block rate of small packs with 75% padding, are listed in the verification
-document under "Known weaknesses". The outlines are fixed:
+No item is pending, so the tree holds no `signoff/pending`. Known
+weaknesses, among them the two surviving mutants of the top's draw, the
+block rate of small packs with 75% padding and flat timing's thin hold
+margin at `drn_ready`, are listed in the verification document under "Known
+weaknesses". The outlines are fixed:
 
 | level | die | core |
 |---|---|---|
@@ -78,8 +78,10 @@ elaboration at any other `WGE_DEPTH`, because at depths 4 and 8 the engine
 misses the block rate once padding is merged (`runs/padded_rate_1.rst`).
 The partition is release 1.0's. The hand-off set opens with `release.txt`,
 which gives each level's verdict, and every row that rests on a sign-off
-that reads SIGNOFF OPEN reads `OPEN` (`runs/handoff_2.rst`). The release
-notes are in `doc/release_notes.rst`.
+that reads SIGNOFF OPEN reads `OPEN` (`runs/handoff_2.rst`), and the set's
+`shift` constraints are resolved with the clock gates passing the clock, as
+sign-off times them, so that its own timing matches sign-off's in every row
+(`runs/handoff_3.rst`). The release notes are in `doc/release_notes.rst`.
 
 Release 1.0 is commit `bde0a7c`, built and signed off from a fresh clone
 (`runs/release_1_0.rst`).
