@@ -518,12 +518,12 @@ IR drop at the top, at peak            1.872% VDD, 1.869% VSS, limit 2.1%       
                                        (estimate)
 IR drop in the partition, at peak      0.259% VDD, 0.241% VSS, limit 0.3%         ``wge_part_signoff_9``
                                        (estimate)
-combined IR drop at 1.25 times peak    2.664% VDD (18.65 mV, ``u_part6``),        ``own_checks_3``
+combined IR drop at 1.25 times peak    2.664% VDD (18.65 mV, ``u_part6``),        ``own_checks_4``
                                        2.638% VSS (18.47 mV, ``u_part5``),
                                        limit 3% (estimate)
-scan chains 2p                         2,129 flip-flops, inverted                 ``own_checks_3``
-scan chains 2p+1                       2,130 flip-flops, not inverted             ``own_checks_3``
-scan chain 16                          4,953 flip-flops, inverted, so a load      ``own_checks_3``
+scan chains 2p                         2,129 flip-flops, inverted                 ``own_checks_4``
+scan chains 2p+1                       2,130 flip-flops, not inverted             ``own_checks_4``
+scan chain 16                          4,953 flip-flops, inverted, so a load      ``own_checks_4``
                                        takes 4,953 shift cycles
-scan chain 17                          44 flip-flops, not inverted                ``own_checks_3``
+scan chain 17                          44 flip-flops, not inverted                ``own_checks_4``
 =====================================  =========================================  ===========================
