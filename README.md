@@ -78,9 +78,9 @@ elaboration at any other `WGE_DEPTH`, because at depths 4 and 8 the engine
 misses the block rate once padding is merged (`runs/padded_rate_1.rst`).
 The partition is release 1.0's. The hand-off set opens with `release.txt`,
 which gives each level's verdict, and every row that rests on a sign-off
-that reads SIGNOFF OPEN reads `OPEN` (`runs/handoff_2.rst`), and the set's
+that reads SIGNOFF OPEN reads `OPEN` (`runs/handoff_2.rst`). The set's
 `shift` constraints are resolved with the clock gates passing the clock, as
-sign-off times them, so that its own timing matches sign-off's in every row
+sign-off times them, and its own timing matches sign-off's in every row
 (`runs/handoff_3.rst`). The release notes are in `doc/release_notes.rst`.
 
 Release 1.0 is commit `bde0a7c`, built and signed off from a fresh clone
