@@ -66,6 +66,10 @@ extraction, ``test_mode`` reaches the repeaters' inputs with 75 ps and
 110 ps and the partitions' pins with 24 ps and 26 ps at SS; the worst
 partition input is ``u_part6/dr_pull`` at 217.7 ps.
 
+Run a second time on the same ECO database and extraction, in a scratch
+folder at 8 threads, the stage wrote a byte-identical database (sha256
+``6226496c...``).
+
 The picture is ``rata_wge_signoff_7.png``, the repeaters in green in the
 channels between ``u_part0`` and ``u_part1`` and between ``u_part2`` and
 ``u_part3``.
